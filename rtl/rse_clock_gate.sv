@@ -1,0 +1,16 @@
+// Clock gate with scan test enable
+module rse_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gclk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_enable)
+  );
+
+endmodule
