@@ -1,0 +1,368 @@
+Naktong-RSE specification
+=========================
+
+Naktong-RSE registers each frame of the survey camera against a list of reference stars and stacks
+the warped frame into a clipped running mean. It is one flat hard block, ``rse``, on IHP SG13G2.
+Four units share the 120 MHz core clock. The centroid unit measures up to 64 stars in the raw pixel
+stream, the solve unit fits an affine transform to them, the warp unit resamples the frame store's
+source windows through the transform, and the clip-and-stack unit updates one accumulator record
+per output pixel. A register port in its own 30 MHz clock configures the block.
+
+Ports, registers and everything else that can be seen from outside are in ``doc/interface.rst``.
+This document gives the function behind them, the number formats, the pipeline and the physical
+plan. The Python model in ``model/rse_model.py`` follows it bit for bit.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Quantity
+     - Format
+     - Unit of the integer
+   * - Pixel ``p``, background ``B``
+     - unsigned 16
+     -
+   * - Reference position ``u``, ``v``
+     - unsigned 12.4
+     - 1/16 pixel
+   * - Measured centroid ``X``, ``Y``
+     - unsigned 12.4
+     - 1/16 pixel
+   * - Window origin ``X0``, ``Y0`` in the star table
+     - unsigned 12
+     - pixel
+   * - Linear terms ``a``, ``b``, ``d``, ``e``
+     - signed 2.22
+     - 2^-22
+   * - Offsets ``c``, ``f``
+     - signed 14.16
+     - 2^-16 pixel
+   * - Clip factor ``K`` (k squared)
+     - unsigned 4.4
+     - 1/16
+
+The transform maps a reference position to the position in the current sensor frame:
+``X = a*u + b*v + c`` and ``Y = d*u + e*v + f``. After reset it is the identity.
+
+Centroid unit
+-------------
+
+The pixel stream is registered at the west edge. Each pixel is background-subtracted,
+``w = max(p - B, 0)``, and broadcast to the window slots through a register tree with one copy for
+every two slots. Row and column counters follow the frame and line marks as described in the
+interface.
+
+There are ``SLOTS`` window slots, set to 8 in ``rtl/rse_pkg.sv``. The requirements accept 6 to 12,
+and the value was chosen after the first synthesis (see the run records). A slot holds one star's
+16 by 16 window with origin ``(X0, Y0)``. For each pixel inside it, with ``lx = col - X0`` and
+``ly = row - Y0``, the slot adds
+
+- ``S0 += w`` (24 bits),
+- ``Sx += lx*w`` and ``Sy += ly*w`` (28 bits each).
+
+At the window's last pixel (``lx = ly = 15``) the slot copies its sums, the star's reference
+position and the origin into a holding register of its own and is free again. A slot whose last
+pixel never arrives, for example because its window reaches past the frame, is freed at the
+frame's last pixel without a result.
+
+A shared restoring divider takes the holding registers in slot order and forms
+
+- ``X = 16*X0 + floor(16*Sx/S0)``,
+- ``Y = 16*Y0 + floor(16*Sy/S0)``.
+
+Because ``lx`` and ``ly`` are below 16 the quotients have 8 bits. A window with ``S0 = 0`` gives no
+centroid. Each centroid goes to the solve unit with its reference position.
+
+Allocation
+~~~~~~~~~~
+
+Slots are given out by rows and table order only, so the result does not depend on the timing of
+the divider or on line blanking.
+
+- The scan for row R+1 starts at the first pixel of row R. It reads entries 0 to 63 in order, and
+  every entry with ``VALID`` and ``ACTIVE`` set and ``Y0 = R+1`` takes the lowest-numbered slot that
+  is free for row R+1. A slot is free for row R+1 when it is neither open nor staged, or when its
+  open window's last row is R. The staged windows open at the first pixel of row R+1.
+- A star that finds no free slot is skipped. It adds one to ``SKIP_COUNT`` and sets
+  ``STATUS.STAR_SKIP``.
+- Windows that start on row 0 are staged by a row-0 scan, which reads the table in the same way
+  with every slot free. It runs when ``CENT_EN`` is set and after the solve's write-back, so the
+  first frame after enabling the unit measures its top stars too.
+
+Counting a slot whose window ends on row R as free for row R+1 lets eight slots serve eight windows
+on rows 0 to 15 and eight more on rows 16 to 31. The scan reads 64 entries plus the SRAM latency,
+so a line period of at least 80 cycles is needed.
+
+Solve unit
+----------
+
+Normal equations
+~~~~~~~~~~~~~~~~
+
+Each centroid ``j`` adds to twelve exact, unsigned sums: the count ``N`` (7 bits), the first-order
+sums ``Su``, ``Sv``, ``SX`` and ``SY`` (22 bits) and the second-order sums ``Suu``, ``Svv``,
+``Suv``, ``SuX``, ``SvX``, ``SuY`` and ``SvY`` (38 bits). They are cleared at the first pixel of a
+frame.
+
+With ``M = [[Suu, Suv, Su], [Suv, Svv, Sv], [Su, Sv, N]]`` the cofactors are
+
+- ``C00 = Svv*N - Sv^2``, ``C01 = -(Suv*N - Sv*Su)``, ``C02 = Suv*Sv - Svv*Su``,
+- ``C11 = Suu*N - Su^2``, ``C12 = -(Suu*Sv - Suv*Su)``, ``C22 = Suu*Svv - Suv^2``,
+
+and ``det = Su*C02 + Sv*C12 + N*C22``. ``M`` is a Gram matrix, so ``det`` is never negative. The
+numerators of the two fits are
+
+- ``na = C00*SuX + C01*SvX + C02*SX``, ``nb = C01*SuX + C11*SvX + C12*SX``,
+  ``nc = C02*SuX + C12*SvX + C22*SX``,
+- ``nd``, ``ne`` and ``nf`` in the same way with ``SuY``, ``SvY`` and ``SY``.
+
+Widths
+~~~~~~
+
+The second-order sums stay below 2^38 (64 stars of at most 2^16 squared), so a cofactor fits in 77
+bits signed and ``det`` stays below 2^82. An offset numerator is the offset in 1/16 pixel times
+``det``, so across the 14.16 range it reaches 2^99, and each of its three products stays below
+2^98. The numerators are therefore held in 101 bits signed. The model's width check
+(``model/check_model.py``) asserts these bounds on the worst cases, among them four corner clusters
+of 16 stars each on a 4,096-pixel frame with a 180 degree flip.
+
+Coefficients
+~~~~~~~~~~~~
+
+A linear term is out of range when ``|n| >= 2*det`` and an offset when ``|n| >= 2^17*det``. The
+comparison is made before dividing, so an out-of-range coefficient never wraps. Otherwise the
+restoring divider forms, with truncation toward zero,
+
+- ``a = sign(na) * floor(|na| * 2^22 / det)`` and likewise ``b``, ``d`` and ``e``,
+- ``c = sign(nc) * floor(|nc| * 2^12 / det)`` and likewise ``f``.
+
+The status is decided in this order, and only the first that applies is set: fewer than three
+centroids (``SOLVE_FEW``), ``det = 0`` (``SOLVE_SINGULAR``), a coefficient out of range
+(``SOLVE_RANGE``). With any of them the previous transform is kept. Otherwise all six ``COEF``
+registers are loaded in one cycle.
+
+Window write-back
+~~~~~~~~~~~~~~~~~
+
+After every solve the unit predicts the next window of each entry with ``VALID`` set, using the
+transform that is now in ``COEF``:
+
+- ``xp = a*u + b*v + 1024*c`` and ``yp = d*u + e*v + 1024*f``, in units of 2^-26 pixel,
+- ``fx = floor(xp / 2^26)`` and ``fy = floor(yp / 2^26)``,
+- ``ACTIVE = (0 <= fx < WIDTH) and (0 <= fy < HEIGHT)``,
+- ``X0 = clamp(fx - 8, 0, WIDTH - 16)`` and ``Y0 = clamp(fy - 8, 0, HEIGHT - 16)``.
+
+The entry's ``X0``, ``Y0`` and ``ACTIVE`` are written under the SRAM's bit mask, so ``u``, ``v``
+and ``VALID`` are untouched. A star predicted outside the frame is not measured in the next frame,
+because a clamped window would hold no star and would give a false centroid. It is still predicted
+after every solve, so it returns once the transform brings it back into the frame. The row-0 scan
+follows, and ``STATUS.SOLVE_DONE`` is set when it ends.
+
+Timing
+~~~~~~
+
+The frame overhead of the sensor is 17 us, or 2,040 cycles, and the whole chain after a frame's
+last pixel (closing windows, dividing, solving, writing back and the row-0 scan) must end within
+2,000 cycles. The cycle counts of each step are in the run records, and the testbench measures the
+total at the ports in every run that solves.
+
+Warp unit
+---------
+
+Output tiles of 32 by 32 pixels are walked in raster order of the output frame, and the pixels of a
+tile in raster order. For output pixel ``(x, y)`` the source position is
+
+- ``xs = a*x + b*y + 64*c`` and ``ys = d*x + e*y + 64*f``, in units of 2^-22 pixel.
+
+Both are formed exactly by stepping accumulators, with no multiplier. The integer part less the
+window origin from the tile's header gives the window position ``ix = floor(xs / 2^22) - X0``, and
+bits 21:14 of ``xs`` give the weight ``fx``. The same holds for ``iy`` and ``fy``.
+
+A position outside the window is clamped to its edge. If ``ix < 0`` then ``ix = 0`` and ``fx = 0``.
+If ``ix > 42`` then ``ix = 42`` and ``fx = 255``. The y axis is treated alike. A pixel with either
+axis clamped adds one to ``CLAMP_COUNT`` and sets ``STATUS.WARP_CLAMP``.
+
+The four neighbours ``p00 = P(ix, iy)``, ``p10 = P(ix+1, iy)``, ``p01 = P(ix, iy+1)`` and
+``p11 = P(ix+1, iy+1)`` are weighted by ``w00 = (256-fx)(256-fy)``, ``w10 = fx(256-fy)``,
+``w01 = (256-fx)fy`` and ``w11 = fx*fy``, and the result is rounded once, half up:
+
+``p = (p00*w00 + p10*w10 + p01*w01 + p11*w11 + 2^15) >> 16``.
+
+This equals the two-step bilinear form exactly, which the model's check confirms.
+
+Window banks
+~~~~~~~~~~~~
+
+Each 44 by 44 source window is stored in four two-port banks of 512 words by 32 bits. Bank
+``(r, c)`` holds the pixels of row parity ``r`` and column parity ``c``, two to a word, at word
+``(row/2)*11 + col/4`` of the current half, with the lower column in the low half-word. One pixel
+beat therefore writes one word in each of the two banks of its row parity. The four neighbours of
+any position fall in four different banks, so the gather reads each bank once per pixel. Port A of
+every bank writes and port B reads.
+
+The two 256-word halves are double-buffered. The loader fills one half while the walker reads the
+other. A half is released to the loader only after the read of its tile's last pixel has been
+clocked with the hold low, and the half number travels with every pixel. Without this rule a long
+hold at the end of a tile would let the loader overwrite the window before its last pixels were
+read.
+
+Transform of a warp frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The warp copies ``COEF`` into its working set when it accepts the header of a frame's tile 0, and
+uses that set for the whole frame. A solve ends once per sensor frame, while a warp frame of a
+2,048 by 2,048 output takes more than 4.5 million cycles, so without the working set the transform
+would change in the middle of a frame whose windows were fetched for the old one.
+
+Clip-and-stack unit
+-------------------
+
+Each output pixel reads one 80-bit record of the frame store (``S``, ``Q``, ``n``, ``r``). The
+sample ``p`` is kept when ``n < 3`` or when
+
+``16*(n*p - S)^2 <= K*(n*Q - S^2)``
+
+holds exactly, with ``K`` the 4.4 value of k squared. ``n*p - S`` has 25 bits signed and its square
+48 bits, ``n*Q`` and ``S^2`` 48 bits each, and ``K*(n*Q - S^2)`` 57 bits signed.
+
+A kept sample adds ``p`` to ``S``, ``p^2`` to ``Q`` and one to ``n``. When ``n`` is already 255,
+a kept sample leaves the record unchanged. Adding to ``S`` and ``Q`` without counting would make
+``n*Q - S^2`` negative after a few frames and reject every later sample of that pixel. A rejected
+sample adds one to ``r``, which saturates at 255. With ``n`` at most 255, ``S`` and ``Q`` cannot
+overflow their 24 and 40 bits.
+
+Warp and stack pipeline
+-----------------------
+
+The walker issues a pixel only when its tile's window is loaded and its record is waiting, so
+missing input makes a bubble and never a stall. Only back-pressure on ``rec_out`` holds the
+pipeline.
+
+Ranks
+~~~~~
+
+Ranks are cut by cutset pipelining, and every multi-operand sum is compressed in carry-save form
+with one carry-propagate add per result, following the treatment of pipelining and multi-operand
+addition in EE371 Lecture 3 (FIR filters and equalizers). The library has no full-adder cell, so
+one 3:2 level costs two XOR delays, about 0.6 ns at the slow corner. Each rank is sized for 6.2 to
+7.2 ns at synthesis. A 7.5 ns path fails once the 5% derate, the 250 ps uncertainty and the scan
+flop's setup are added, and the narrower band leaves room for the spread that routing adds.
+
+The rank table, with the worst path of each rank from the first synthesis, is kept in the run
+records (``runs/``) together with the stage-balance report.
+
+Hold and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rec_out_ready`` drives the load enables of the output stage directly. A ready that was first
+registered would be one cycle late and would lose or repeat a record. The pipeline hold is computed
+from registered output-stage state, registered again, and replicated so that no copy drives more
+than 24 loads. The output stage has room for every record that moves before the hold takes effect.
+
+Each rank's valid bits are clocked through a gate enabled by ``~hold`` alone, and its data
+flip-flops through a gate enabled by ``~hold & valid_in``. A bubble therefore neither repeats a
+pixel nor stops the pipeline. A hold replica also drops the banks' read enable, so a held address is
+not read again and the read data wait for their capture register. The weights, the pixel ``p`` and
+the record's ``n`` and ``S`` are replicated wherever a multiplier would give a register more than
+24 loads, and the replicas carry a keep attribute so that synthesis does not merge them.
+
+Register port and clocks
+------------------------
+
+The register port is captured in ``cfg_clk`` and crosses to ``clk`` by a four-phase request and
+acknowledge, each through a two-flop synchronizer. Address, write data and direction on the
+``cfg_clk`` side and read data on the ``clk`` side are held in flip-flops without reset. A reset on
+one side therefore never changes a bundle that the other side is still sampling, and a transfer
+whose request or acknowledge has entered the other side's synchronizer completes with its own
+bundle. The register file lives in the ``clk`` domain. The interrupt level is formed there and
+crosses into ``cfg_clk`` through a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 8.333 ns
+     - Core, set by the sensor's 120 Mpixel/s readout.
+   * - ``cfg_clk``
+     - 33.333 ns
+     - Register port, asynchronous to ``clk``.
+   * - both, scan shift
+     - 40 ns
+     - Scan shift at 25 MHz, with ``scan_en`` and ``test_mode`` high.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through two-flop reset
+synchronizers. Each reset returns its own domain to idle and lets the other one finish or hold its
+handshake, as the interface describes. The minimum lengths of 4 cycles of each reset's own clock
+cover the two synchronizer stages and leave the asynchronous clear at least two full clock periods.
+When both resets are asserted together, 4 ``cfg_clk`` cycles cover both domains.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan is full, with one chain group for each clock. Chains 0 to 7 hold the ``clk`` flip-flops and
+chain 8 the ``cfg_clk`` flip-flops, so no chain mixes clocks, and no chain ends on a synchronizer's
+first stage. ``test_mode`` bypasses the reset synchronizers. ``scan_en`` opens every clock gate
+through the gate's test enable (``sg13g2_slgcp_1``). Clock gates serve the pipeline ranks, the idle
+window slots, the solve datapath and the register file.
+
+The SRAM clock pins are fed by an early branch of the clock tree, about 1.0 ns ahead of the
+flip-flops at the slow corner. The banks' clock-to-output is 6.6 ns at the slow corner and their
+input holds are 0.85 to 1.0 ns, so this lead serves both. At the fast corner it shrinks to about
+0.2 to 0.4 ns, so hold buffers are budgeted on every bank input.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, ``W = 2H``, with its northeast quarter removed for the frame-store
+memory controller. The die is the bounding rectangle. The notch has no rows and carries hard
+placement and routing blockages on every layer up to TopMetal1.
+
+The core is sized at 53% utilization of cells and macros over the L, whose area is ``1.5*H^2``.
+The floorplan script derives ``H`` from the synthesized netlist's cell area and the five macros. The
+figures of each run are in the run records.
+
+The banks are 685.49 by 219.77 um and the star table is 784.48 by 64.36 um. The bank cluster is two
+rows of two banks, with about 40 um between the two upper banks directly below the inner corner of
+the L. It needs ``2*219.77 um`` of banks, a channel of about 140 um for address generation, gather
+and interpolation, and 10 um halos, so ``H/2`` must be at least about 600 um. Its width is
+``2*685.49 + 40 = 1,411 um``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - North-west quarter
+     - Centroid unit. The star table is flush with the north edge with its pins facing south. The
+       pixel port pins are on its west edge.
+   * - South half, west part
+     - Solve, register port and register file. Register port and test pins on the west edge.
+   * - South half, middle
+     - Bank cluster. The upper banks are placed R0 with their pins facing down, and the lower
+       banks MX with their pins facing up, so that both rows face the channel.
+   * - South half, east part
+     - Clip-and-stack unit and the record skid buffers. Record pins on the notch's south edge,
+       east of the cluster.
+   * - Notch west edge
+     - Tile stream pins near the inner corner. The loader's first registers sit there and reach the
+       banks through the gap.
+
+The banks block Metal1 to Metal4. Traffic between the north-west quarter and the south half passes
+west of the cluster and through the gap, and is kept small by design: only coefficients and status
+cross. The power grid has Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4 supply pins,
+and TopMetal1 straps that are the block's supply pins. Nothing is drawn on TopMetal2, which carries
+the chip grid. Signals route on Metal2 to Metal5, and on TopMetal1 at most.
+
+The static IR drop limit of 3% per rail is the block's share of the chip's budget. The chip grid
+on TopMetal2 takes the rest.
