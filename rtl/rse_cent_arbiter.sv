@@ -1,0 +1,110 @@
+// Star-table port of the centroid unit: the solve first, then the allocator's
+// scan, then the register port. Read data is registered before any logic,
+// because the macro's clock-to-output takes most of a cycle.
+module rse_cent_arbiter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        solve_tbl_en,
+  input  logic        solve_tbl_we,
+  input  logic [5:0]  solve_tbl_index,
+  input  logic [63:0] solve_tbl_wdata,
+  input  logic [63:0] solve_tbl_wmask,
+  input  logic        scan_request,
+  input  logic [5:0]  scan_index,
+  input  logic        host_tbl_req,
+  input  logic        host_tbl_we,
+  input  logic [5:0]  host_tbl_index,
+  input  logic        host_tbl_hi,
+  input  logic [31:0] host_tbl_wdata,
+  input  logic [63:0] ram_rdata,
+  output logic        ram_enable,
+  output logic        ram_write,
+  output logic [5:0]  ram_addr,
+  output logic [63:0] ram_wdata,
+  output logic [63:0] ram_wmask,
+  output logic        scan_grant,
+  output logic [63:0] entry,
+  output logic        host_tbl_ack,
+  output logic [31:0] host_tbl_rdata
+);
+
+  logic       host_grant;
+  logic       host_sent;
+  logic       host_ready;
+  logic       host_half;
+  logic       read_sent;
+  logic       entry_clock;
+  logic [63:0] host_mask;
+
+  assign scan_grant = scan_request & ~solve_tbl_en;
+  assign host_grant = host_tbl_req & ~host_sent & ~host_ready & ~host_tbl_ack & ~solve_tbl_en & ~scan_request;
+  assign host_mask = host_tbl_hi ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  // port select
+  always_comb begin
+    if (solve_tbl_en) begin
+      ram_enable = 1'b1;
+      ram_write = solve_tbl_we;
+      ram_addr = solve_tbl_index;
+      ram_wdata = solve_tbl_wdata;
+      ram_wmask = solve_tbl_wmask;
+    end else if (scan_request) begin
+      ram_enable = 1'b1;
+      ram_write = 1'b0;
+      ram_addr = scan_index;
+      ram_wdata = {host_tbl_wdata, host_tbl_wdata};
+      ram_wmask = host_mask;
+    end else begin
+      ram_enable = host_grant;
+      ram_write = host_tbl_we;
+      ram_addr = host_tbl_index;
+      ram_wdata = {host_tbl_wdata, host_tbl_wdata};
+      ram_wmask = host_mask;
+    end
+  end
+
+  // read data capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_sent <= 1'b0;
+    end else begin
+      read_sent <= ram_enable & ~ram_write;
+    end
+  end
+
+  rse_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (read_sent),
+    .test_enable (scan_en),
+    .gclk        (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry <= ram_rdata;
+  end
+
+  // register port access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_sent <= 1'b0;
+      host_ready <= 1'b0;
+      host_half <= 1'b0;
+      host_tbl_ack <= 1'b0;
+    end else begin
+      host_sent <= host_grant;
+      host_ready <= host_sent;
+      host_tbl_ack <= host_ready;
+      if (host_grant) begin
+        host_half <= host_tbl_hi;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_ready) begin
+      host_tbl_rdata <= host_half ? entry[63:32] : entry[31:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+// Record input: boundary register, two-entry skid buffer and registered ready
+module rse_stack_skid #(
+  parameter int WIDTH = 80
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_take
+);
+
+  logic             boundary_valid;
+  logic             ready_sampled;
+  logic [WIDTH-1:0] boundary_data;
+  logic             beat;
+
+  logic [WIDTH-1:0] entry [2];
+  logic [1:0]       count;
+  logic [1:0]       count_next;
+  logic             read_pointer;
+  logic             write_pointer;
+  logic             empty;
+  logic             push;
+  logic             pop;
+
+  // boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_valid <= 1'b0;
+      ready_sampled <= 1'b0;
+    end else begin
+      boundary_valid <= in_valid;
+      ready_sampled <= in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    boundary_data <= in_data;
+  end
+
+  assign beat = boundary_valid & ready_sampled;
+
+  // head of the stream
+  assign empty = (count == 2'd0);
+  assign out_valid = !empty || beat;
+  assign out_data = empty ? boundary_data : entry[read_pointer];
+
+  assign push = beat && !(empty && out_take);
+  assign pop = out_take && !empty;
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= boundary_data;
+    end
+  end
+
+  // A beat can still arrive at each of the next two edges, one for the ready now showing and one
+  // for the ready set here, so ready stays high only while both would find an entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      in_ready <= (count_next == 2'd0) || (count_next == 2'd1 && !in_ready);
+    end
+  end
+
+endmodule

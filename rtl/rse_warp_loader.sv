@@ -1,0 +1,385 @@
+// Source window loader: takes the tile stream and fills one half of the window banks.
+// Each beat is tagged at the boundary register (header, first tile of a frame, left column, last
+// tile) and passes a two-entry skid buffer. A header claims the next half once that half has been
+// released, records the window origin and, one cycle later, the source position of the tile's
+// first pixel. Pixel beats are then written one per cycle into the two banks of their row parity.
+module rse_warp_loader (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  warp_enable,
+  input  logic [12:0]           frame_width,
+  input  logic [12:0]           frame_height,
+  input  logic [23:0]           coef_a,
+  input  logic [23:0]           coef_b,
+  input  logic [29:0]           coef_c,
+  input  logic [23:0]           coef_d,
+  input  logic [23:0]           coef_e,
+  input  logic [29:0]           coef_f,
+
+  input  logic                  tile_valid,
+  output logic                  tile_ready,
+  input  logic [63:0]           tile_data,
+
+  output logic [23:0]           warp_a,
+  output logic [23:0]           warp_b,
+  output logic [29:0]           warp_c,
+  output logic [23:0]           warp_d,
+  output logic [23:0]           warp_e,
+  output logic [29:0]           warp_f,
+
+  output logic [23:0]           pending_a,
+  output logic [23:0]           pending_b,
+  output logic [23:0]           pending_d,
+  output logic [23:0]           pending_e,
+
+  output logic [1:0]            bank_write_row,
+  output logic [8:0]            bank_write_address,
+  output logic [31:0]           bank_write_even,
+  output logic [31:0]           bank_write_odd,
+
+  output logic [1:0]            half_started,
+  output logic [1:0]            half_loaded,
+  output logic [1:0]            half_first,
+  output logic [1:0]            half_last,
+  output logic [1:0][15:0]      half_origin_x,
+  output logic [1:0][15:0]      half_origin_y,
+  output logic [1:0][39:0]      half_start_x,
+  output logic [1:0][39:0]      half_start_y,
+
+  input  logic                  tile_done,
+  input  logic                  tile_done_half,
+  input  logic                  frame_begin,
+  input  logic                  release_valid,
+  input  logic                  release_half
+);
+
+  localparam int TAG_HEADER = 0;
+  localparam int TAG_FIRST = 1;
+  localparam int TAG_LEFT = 2;
+  localparam int TAG_LAST = 3;
+
+  logic        boundary_valid;
+  logic        ready_sampled;
+  logic [63:0] boundary_data;
+  logic        beat;
+
+  logic [8:0]  arrival_beat;
+  logic [7:0]  arrival_tile_x;
+  logic [7:0]  arrival_tile_y;
+  logic [7:0]  tiles_x;
+  logic [7:0]  tiles_y;
+  logic [3:0]  arrival_tag;
+
+  logic [67:0] entry [2];
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        read_pointer;
+  logic        write_pointer;
+  logic        empty;
+  logic        push;
+  logic        pop;
+
+  logic        head_valid;
+  logic [67:0] head;
+  logic [63:0] head_data;
+  logic [3:0]  head_tag;
+  logic        take;
+  logic        accept_header;
+  logic        accept_pixels;
+
+  logic        first_arriving;
+  logic        first_waiting;
+  logic        pending_unused;
+  logic [23:0] sample_a;
+  logic [23:0] sample_b;
+  logic [29:0] sample_c;
+  logic [23:0] sample_d;
+  logic [23:0] sample_e;
+  logic [29:0] sample_f;
+  logic [29:0] pending_c;
+  logic [29:0] pending_f;
+
+  logic        target;
+  logic [5:0]  row;
+  logic [3:0]  column;
+  logic [7:0]  row_word;
+  logic [1:0]  half_free;
+
+  logic        step_valid;
+  logic        step_half;
+  logic        step_first;
+  logic        step_left;
+  logic [39:0] row_base_x;
+  logic [39:0] row_base_y;
+  logic [39:0] tile_base_x;
+  logic [39:0] tile_base_y;
+  logic [39:0] next_x;
+  logic [39:0] next_y;
+
+  // boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_valid <= 1'b0;
+      ready_sampled <= 1'b0;
+    end else begin
+      boundary_valid <= tile_valid;
+      ready_sampled <= tile_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    boundary_data <= tile_data;
+  end
+
+  assign beat = boundary_valid & ready_sampled;
+
+  // beat tags
+  assign tiles_x = frame_width[12:5];
+  assign tiles_y = frame_height[12:5];
+  assign arrival_tag[TAG_HEADER] = (arrival_beat == 9'd0);
+  assign arrival_tag[TAG_FIRST] = (arrival_beat == 9'd0) && (arrival_tile_x == 8'd0) && (arrival_tile_y == 8'd0);
+  assign arrival_tag[TAG_LEFT] = (arrival_tile_x == 8'd0);
+  assign arrival_tag[TAG_LAST] = (arrival_tile_x == tiles_x - 8'd1) && (arrival_tile_y == tiles_y - 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_beat <= 9'd0;
+      arrival_tile_x <= 8'd0;
+      arrival_tile_y <= 8'd0;
+    end else if (beat) begin
+      if (arrival_beat == 9'd484) begin
+        arrival_beat <= 9'd0;
+      end else begin
+        arrival_beat <= arrival_beat + 9'd1;
+      end
+      if (arrival_tag[TAG_HEADER]) begin
+        if (arrival_tile_x == tiles_x - 8'd1) begin
+          arrival_tile_x <= 8'd0;
+          if (arrival_tile_y == tiles_y - 8'd1) begin
+            arrival_tile_y <= 8'd0;
+          end else begin
+            arrival_tile_y <= arrival_tile_y + 8'd1;
+          end
+        end else begin
+          arrival_tile_x <= arrival_tile_x + 8'd1;
+        end
+      end
+    end else if (!warp_enable && arrival_beat == 9'd0) begin
+      arrival_tile_x <= 8'd0;
+      arrival_tile_y <= 8'd0;
+    end
+  end
+
+  // skid buffer
+  assign empty = (count == 2'd0);
+  assign head_valid = !empty || beat;
+  assign head = empty ? {arrival_tag, boundary_data} : entry[read_pointer];
+  assign head_data = head[63:0];
+  assign head_tag = head[67:64];
+
+  assign push = beat && !(empty && take);
+  assign pop = take && !empty;
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= {arrival_tag, boundary_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
+      tile_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      tile_ready <= warp_enable && ((count_next == 2'd0) || (count_next == 2'd1 && !tile_ready));
+    end
+  end
+
+  // A header of a frame's first tile waits until the walker has taken the previous working set.
+  assign accept_header = head_valid && head_tag[TAG_HEADER] && half_free[target] &&
+                         !(head_tag[TAG_FIRST] && pending_unused);
+  assign accept_pixels = head_valid && !head_tag[TAG_HEADER];
+  assign take = accept_header || accept_pixels;
+
+  // The transform is sampled every cycle until the first tile's header crosses the port, and then
+  // frozen until that header is taken, so the working set is the value at the accepting edge.
+  assign first_arriving = beat && arrival_tag[TAG_FIRST];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_a <= rse_pkg::COEF_ONE;
+      sample_b <= '0;
+      sample_c <= '0;
+      sample_d <= '0;
+      sample_e <= rse_pkg::COEF_ONE;
+      sample_f <= '0;
+    end else if (!first_arriving && !first_waiting) begin
+      sample_a <= coef_a;
+      sample_b <= coef_b;
+      sample_c <= coef_c;
+      sample_d <= coef_d;
+      sample_e <= coef_e;
+      sample_f <= coef_f;
+    end
+  end
+
+  // working set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_waiting <= 1'b0;
+      pending_unused <= 1'b0;
+      pending_a <= rse_pkg::COEF_ONE;
+      pending_b <= '0;
+      pending_c <= '0;
+      pending_d <= '0;
+      pending_e <= rse_pkg::COEF_ONE;
+      pending_f <= '0;
+    end else begin
+      first_waiting <= (first_waiting || first_arriving) && !(accept_header && head_tag[TAG_FIRST]);
+      if (accept_header && head_tag[TAG_FIRST]) begin
+        pending_unused <= 1'b1;
+        pending_a <= sample_a;
+        pending_b <= sample_b;
+        pending_c <= sample_c;
+        pending_d <= sample_d;
+        pending_e <= sample_e;
+        pending_f <= sample_f;
+      end else if (frame_begin) begin
+        pending_unused <= 1'b0;
+      end
+    end
+  end
+
+  assign warp_a = (first_waiting || first_arriving) ? sample_a : pending_a;
+  assign warp_b = (first_waiting || first_arriving) ? sample_b : pending_b;
+  assign warp_c = (first_waiting || first_arriving) ? sample_c : pending_c;
+  assign warp_d = (first_waiting || first_arriving) ? sample_d : pending_d;
+  assign warp_e = (first_waiting || first_arriving) ? sample_e : pending_e;
+  assign warp_f = (first_waiting || first_arriving) ? sample_f : pending_f;
+
+  // window writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= 1'b0;
+      row <= '0;
+      column <= '0;
+      row_word <= '0;
+      bank_write_row <= 2'b00;
+    end else begin
+      bank_write_row[0] <= accept_pixels && !row[0];
+      bank_write_row[1] <= accept_pixels && row[0];
+      if (accept_header) begin
+        row <= '0;
+        column <= '0;
+        row_word <= '0;
+      end else if (accept_pixels) begin
+        if (column == 4'd10) begin
+          column <= '0;
+          row <= row + 6'd1;
+          if (row[0]) begin
+            row_word <= row_word + 8'd11;
+          end
+          if (row == 6'd43) begin
+            target <= !target;
+          end
+        end else begin
+          column <= column + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_pixels) begin
+      bank_write_address <= {target, row_word + {4'd0, column}};
+      bank_write_even <= {head_data[47:32], head_data[15:0]};
+      bank_write_odd <= {head_data[63:48], head_data[31:16]};
+    end
+  end
+
+  // first pixel of each tile
+  assign next_x = step_first ? {{4{pending_c[29]}}, pending_c, 6'd0} :
+                  step_left ? row_base_x + {{11{pending_b[23]}}, pending_b, 5'd0} :
+                  tile_base_x + {{11{pending_a[23]}}, pending_a, 5'd0};
+  assign next_y = step_first ? {{4{pending_f[29]}}, pending_f, 6'd0} :
+                  step_left ? row_base_y + {{11{pending_e[23]}}, pending_e, 5'd0} :
+                  tile_base_y + {{11{pending_d[23]}}, pending_d, 5'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      step_half <= 1'b0;
+      step_first <= 1'b0;
+      step_left <= 1'b0;
+    end else begin
+      step_valid <= accept_header;
+      if (accept_header) begin
+        step_half <= target;
+        step_first <= head_tag[TAG_FIRST];
+        step_left <= head_tag[TAG_LEFT];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_valid) begin
+      tile_base_x <= next_x;
+      tile_base_y <= next_y;
+      half_start_x[step_half] <= next_x;
+      half_start_y[step_half] <= next_y;
+      if (step_first || step_left) begin
+        row_base_x <= next_x;
+        row_base_y <= next_y;
+      end
+    end
+  end
+
+  // half state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_free <= 2'b11;
+      half_started <= 2'b00;
+      half_loaded <= 2'b00;
+      half_first <= 2'b00;
+      half_last <= 2'b00;
+    end else begin
+      if (accept_header) begin
+        half_free[target] <= 1'b0;
+        half_first[target] <= head_tag[TAG_FIRST];
+        half_last[target] <= head_tag[TAG_LAST];
+      end
+      if (release_valid) begin
+        half_free[release_half] <= 1'b1;
+      end
+      if (step_valid) begin
+        half_started[step_half] <= 1'b1;
+      end
+      if (accept_pixels && row == 6'd43 && column == 4'd10) begin
+        half_loaded[target] <= 1'b1;
+      end
+      if (tile_done) begin
+        half_started[tile_done_half] <= 1'b0;
+        half_loaded[tile_done_half] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_header) begin
+      half_origin_x[target] <= head_data[15:0];
+      half_origin_y[target] <= head_data[31:16];
+    end
+  end
+
+endmodule
