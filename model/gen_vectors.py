@@ -469,15 +469,15 @@ def case_allocator():
     script.check_solve()
 
     # second group: full slots
-    script.comment("frames B1, B2: eight windows on rows 0-15 right of column 64, eight on rows 16-31, nine on row 40")
+    script.comment(f"frames B1, B2: {m.SLOTS} windows on rows 0-15 right of column 64, {m.SLOTS} on rows 16-31, {m.SLOTS + 1} on row 40")
     script.write(m.ADDR_CTRL, 0)
     entries = {}
     stars = []
     layout = {}
-    for k in range(8):
+    for k in range(m.SLOTS):
         layout[40 + k] = (65 + 6 * k, 0)
         layout[48 + k] = (4 + 15 * k, 16)
-    for k in range(9):
+    for k in range(m.SLOTS + 1):
         layout[30 + k] = (2 + 13 * k, 40)
     for index, (x0, y0) in layout.items():
         u, v, star = star_at_window(x0, y0, rng, true_transform)
@@ -489,7 +489,7 @@ def case_allocator():
     script.write(m.ADDR_CTRL, m.CTRL_CENT_EN)
     lines = frame_lines(stars, 128)
     centroids = script.solved_frame(lines, 160)
-    assert len(centroids) == 24, len(centroids)
+    assert len(centroids) == 3 * m.SLOTS, len(centroids)
     script.check_solve()
 
     script.comment("frame B2 uses the written-back windows")
@@ -525,8 +525,8 @@ def case_solve_r4():
     flip = (-1.0, 0.0, 4000.0, 0.0, -1.0, 4000.0)
     windows = []
     for y0 in (4, 24, 44, 3900, 3920, 3940):
-        windows.extend((4 + 16 * k, y0) for k in range(8))
-    windows.extend((3860 + 16 * k, 3960) for k in range(8))
+        windows.extend((4 + 16 * k, y0) for k in range(m.SLOTS))
+    windows.extend((3860 + 16 * k, 3960) for k in range(m.SLOTS))
     entries = {}
     stars = []
     for index, (x0, y0) in enumerate(windows):
@@ -536,22 +536,22 @@ def case_solve_r4():
     entries[56] = (16 * 4050, 16 * 2000, m.star_hi(0, 0, active=False))
     entries[57] = (16 * 100, 16 * 4020, m.star_hi(0, 0, active=False))
     entries[58] = (16 * 10, 16 * 10, m.star_hi(0, 0, active=False))
-    script.comment("flip frame: 56 stars in three corner clusters")
+    script.comment(f"flip frame: {len(windows)} stars in three corner clusters")
     script.init_table(entries)
     script.write(m.ADDR_CTRL, m.CTRL_CENT_EN)
     lines = r4_frame_lines(size, windows, rng, stars, background)
     centroids = script.solved_frame(lines, MIN_LINE_PERIOD)
-    assert len(centroids) == 56 and rse.last_fit[0] == 0, rse.last_fit[0]
+    assert len(centroids) == 7 * m.SLOTS and rse.last_fit[0] == 0, rse.last_fit[0]
     script.check_solve()
 
     # shift X = u + 300 px, Y = v + 300 px
     shift = (1.0, 0.0, 300.0, 0.0, 1.0, 300.0)
-    script.comment("shift frame: 40 stars, three stars predicted off the frame")
+    script.comment(f"shift frame: {5 * m.SLOTS} stars, three stars predicted off the frame")
     script.write(m.ADDR_CTRL, 0)
     windows = []
     for y0 in (310, 330, 3900, 3920):
-        windows.extend((310 + 16 * k, y0) for k in range(8))
-    windows.extend((1000 + 16 * k, 2000) for k in range(8))
+        windows.extend((310 + 16 * k, y0) for k in range(m.SLOTS))
+    windows.extend((1000 + 16 * k, 2000) for k in range(m.SLOTS))
     entries = {}
     stars = []
     for index, (x0, y0) in enumerate(windows):
@@ -565,7 +565,7 @@ def case_solve_r4():
     script.write(m.ADDR_CTRL, m.CTRL_CENT_EN)
     lines = r4_frame_lines(size, windows, rng, stars, background)
     centroids = script.solved_frame(lines, MIN_LINE_PERIOD)
-    assert len(centroids) == 40 and rse.last_fit[0] == 0, rse.last_fit[0]
+    assert len(centroids) == 5 * m.SLOTS and rse.last_fit[0] == 0, rse.last_fit[0]
     script.check_solve()
     script.write(m.ADDR_CTRL, 0)
     return script
@@ -677,7 +677,7 @@ def case_regs():
     script.read(m.ADDR_STAR + 2 * 31 + 1)
     script.init_table({})
 
-    # nine windows on row 0: the scan at CENT_EN rising skips the last
+    # nine windows on row 0: the scan at CENT_EN rising skips those beyond the slots
     script.comment("CTRL, a skipped star at enable, STATUS W1C and SKIP_COUNT after a small solve")
     entries = {}
     for k in range(9):

@@ -1,6 +1,6 @@
 """Bit-exact transaction model of Naktong-RSE."""
 
-SLOTS = 8
+SLOTS = 6
 STARS = 64
 TILE = 32
 WINDOW = 44

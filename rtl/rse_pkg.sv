@@ -2,7 +2,7 @@
 package rse_pkg;
 
   // window slots of the centroid unit
-  parameter int SLOTS = 8;
+  parameter int SLOTS = 6;
 
   // register map
   parameter logic [7:0] ADDR_ID          = 8'h00;
