@@ -81,7 +81,8 @@
       "+test=solve_r4",
       "+test=solve_degenerate",
       "+test=regs",
-      "+test=warp_edges"
+      "+test=warp_edges",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -52,6 +52,12 @@ class Script:
         self.lines.append("IDLE %d" % cycles)
         self.time += cycles
 
+    def core_reset(self):
+        """Core reset of the minimum length; the star table keeps its contents."""
+        self.lines.append("RESET")
+        self.rse.reset()
+        self.time += 10
+
     # sensor frames
 
     def frame(self, lines, period, lead=FRAME_GAP):
@@ -165,6 +171,11 @@ class Script:
         for index in range(m.STARS):
             hi = self.rse.star_hi[index]
             if hi is not None and hi & m.HI_VALID:
+                self.read(m.ADDR_STAR + 2 * index + 1)
+
+    def check_table_all(self):
+        for index in range(m.STARS):
+            if self.rse.star_hi[index] is not None:
                 self.read(m.ADDR_STAR + 2 * index + 1)
 
     def check_solve(self):
@@ -513,7 +524,7 @@ def r4_frame_lines(height, windows, rng, stars, background):
 
 def case_solve_r4():
     rng = random.Random(404)
-    script = Script("solve_r4", "Wide solve: corner-cluster 180 degree flip and a 300 px shift on 4096 x 4096.")
+    script = Script("solve_r4", "Wide solve: corner-cluster 180 degree flip on 4096 x 4096, then a 300 px shift on 4096 x 1024.")
     rse = script.rse
     size = 4096
     background = 500
@@ -544,14 +555,17 @@ def case_solve_r4():
     assert len(centroids) == 7 * m.SLOTS and rse.last_fit[0] == 0, rse.last_fit[0]
     script.check_solve()
 
-    # shift X = u + 300 px, Y = v + 300 px
+    # Shift X = u + 300 px, Y = v + 300 px on a frame of 1,024 lines, which keeps the run short.
+    # The widths are the flip frame's concern.
     shift = (1.0, 0.0, 300.0, 0.0, 1.0, 300.0)
-    script.comment(f"shift frame: {5 * m.SLOTS} stars, three stars predicted off the frame")
+    short = 1024
+    script.comment(f"shift frame on {size} x {short}: {5 * m.SLOTS} stars, two predicted off the frame, one clamped")
     script.write(m.ADDR_CTRL, 0)
+    script.write(m.ADDR_FRAME_SIZE, short << 16 | size)
     windows = []
-    for y0 in (310, 330, 3900, 3920):
+    for y0 in (310, 330, 900, 920):
         windows.extend((310 + 16 * k, y0) for k in range(m.SLOTS))
-    windows.extend((1000 + 16 * k, 2000) for k in range(m.SLOTS))
+    windows.extend((3000 + 16 * k, 600) for k in range(m.SLOTS))
     entries = {}
     stars = []
     for index, (x0, y0) in enumerate(windows):
@@ -560,12 +574,14 @@ def case_solve_r4():
         stars.append(star)
     entries[60] = (16 * 3900, 16 * 1000, m.star_hi(0, 0, active=False))
     entries[61] = (16 * 1000, 16 * 3850, m.star_hi(0, 0, active=False))
-    entries[62] = (16 * 3700, 16 * 3700, m.star_hi(0, 0, active=False))
+    entries[62] = (16 * 3700, 16 * 720, m.star_hi(0, 0, active=False))
     script.init_table(entries)
     script.write(m.ADDR_CTRL, m.CTRL_CENT_EN)
-    lines = r4_frame_lines(size, windows, rng, stars, background)
+    lines = r4_frame_lines(short, windows, rng, stars, background)
     centroids = script.solved_frame(lines, MIN_LINE_PERIOD)
     assert len(centroids) == 5 * m.SLOTS and rse.last_fit[0] == 0, rse.last_fit[0]
+    assert [bool(rse.star_hi[i] & m.HI_ACTIVE) for i in (60, 61, 62)] == [False, False, True]
+    assert (rse.star_hi[62] >> 12) & 0xFFF == short - 16
     script.check_solve()
     script.write(m.ADDR_CTRL, 0)
     return script
@@ -715,7 +731,88 @@ def case_regs():
     return script
 
 
-CASES = (case_workload, case_warp_edges, case_allocator, case_solve_r4, case_solve_degenerate, case_regs)
+def case_limits():
+    rng = random.Random(707)
+    script = Script("limits", "Limits: a window past the line end, a core reset between solves, warp frames of 17 tiles.")
+    rse = script.rse
+    width, height = 128, 64
+    background = 100
+    true_transform = rotation(0.2, 1.0, 0.6, -0.3)
+
+    def setup():
+        script.write(m.ADDR_FRAME_SIZE, height << 16 | width)
+        script.write(m.ADDR_BACKGROUND, background)
+        script.write(m.ADDR_IRQ_EN, m.STATUS_SOLVE_DONE)
+
+    # A window reaching past the line end never completes, so its slot stays taken until the
+    # frame ends and one of the row-24 windows finds no slot.
+    setup()
+    script.comment(f"entry 0 past the line end on rows 4-19, {m.SLOTS} windows on row 24, two on row 44")
+    entries = {}
+    stars = []
+    layout = {0: (width - 8, 4), 50: (40, 44), 63: (80, 44)}
+    for k in range(m.SLOTS):
+        layout[10 + k] = (2 + 20 * k, 24)
+    for index, (x0, y0) in layout.items():
+        u, v, star = star_at_window(x0, y0, rng, true_transform)
+        entries[index] = (u, v, m.star_hi(x0, y0))
+        stars.append(star)
+    script.init_table(entries)
+    script.write(m.ADDR_CTRL, m.CTRL_CENT_EN)
+    lines = sensor_lines([width] * height, stars, rng, background, -8, 0)
+    centroids = script.solved_frame(lines, 160)
+    assert len(centroids) == m.SLOTS + 1 and rse.skip_count == 1 and rse.last_fit[0] == 0, (len(centroids), rse.skip_count)
+    script.check_solve()
+
+    # Entry 63 was VALID in the last write-back before the core reset and loses VALID after it,
+    # so the next write-back must leave its HI word alone, whatever the reset interrupted.
+    script.comment("core reset, then entry 63 without VALID through the next solve")
+    script.core_reset()
+    setup()
+    script.write(m.ADDR_STAR + 2 * 63 + 1, m.star_hi(100, 40, valid=False))
+    script.write(m.ADDR_CTRL, m.CTRL_CENT_EN)
+    lines = sensor_lines([width] * height, stars, rng, background, -8, 0)
+    script.solved_frame(lines, 160)
+    assert rse.last_fit[0] == 0
+    script.check_solve()
+    script.check_table_all()
+    script.write(m.ADDR_CTRL, 0)
+
+    # one row of 17 tiles, then one column of 17
+    store = m.FrameStore(smooth_image)
+    make = records_maker(rng, lambda: rng.randint(0, 255), lambda: rng.randint(0, 255),
+                         lambda: rng.choice(["near", "far", "edge_in", "edge_out"]), lambda: 0x90)
+    script.write(m.ADDR_STATUS, 0x7F)
+    for size in (32 << 16 | 544, 544 << 16 | 32):
+        script.comment("warp frame of %d x %d pixels" % (size & 0x1FFF, size >> 16))
+        script.write(m.ADDR_FRAME_SIZE, size)
+        script.write_coef(m.coef_from_real(*rotation(-0.8, 1.0, 2.75, 1.5)))
+        script.write(m.ADDR_CTRL, m.CTRL_WARP_EN)
+        script.warp(17, store, make)
+        script.wait_warp()
+        script.check_warp_set()
+        script.read(m.ADDR_STATUS)
+        script.read(m.ADDR_CLAMP_COUNT)
+        script.write(m.ADDR_STATUS, 0x7F)
+        script.write(m.ADDR_CTRL, 0)
+
+    # Frames of one tile back to back, each with its own transform. The next frame's header is
+    # taken while the previous tile is still walked, which must go on with its own working set.
+    script.comment("three frames of one tile back to back, a new COEF for each")
+    script.write(m.ADDR_FRAME_SIZE, 32 << 16 | 32)
+    script.write(m.ADDR_CTRL, m.CTRL_WARP_EN)
+    for degrees in (3.0, -2.0, 0.5):
+        script.write_coef(m.coef_from_real(*rotation(degrees, 1.0, 4.5, 2.25)))
+        script.warp(1, store, make)
+        script.idle(200)
+    script.wait_warp()
+    script.check_warp_set()
+    script.read(m.ADDR_STATUS)
+    script.write(m.ADDR_CTRL, 0)
+    return script
+
+
+CASES = (case_workload, case_warp_edges, case_allocator, case_solve_r4, case_solve_degenerate, case_regs, case_limits)
 
 
 def main(names):
