@@ -1,0 +1,142 @@
+# Naktong-RSE flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export PDK_ROOT ?= /opt/pdk
+
+THREADS ?= 8
+BUILD := build/rse
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+SIGNOFF_CONFIG := signoff/rse.toml
+
+RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+
+# Inputs of a stage: its script, the shared settings, the constraints if the script reads them,
+# and the previous checkpoint.
+stage_inputs = flow/$(1).tcl flow/common.tcl $(if $(shell grep -l sdc_ flow/$(1).tcl 2>/dev/null),$(SDC)) $(2)
+
+# A stage runs again only when the content of its inputs changes, since a restored build folder
+# carries no useful dates. The hash is written after the stage succeeds.
+# $(1) stage, $(2) inputs, $(3) checkpoint, $(4) command
+define run_stage
+mkdir -p $(BUILD); \
+hash=$$(sha256sum $(2) | sha256sum | cut -d ' ' -f 1); \
+if [[ -f $(3) && -f $(BUILD)/$(1).hash && "$$(cat $(BUILD)/$(1).hash)" == "$$hash" ]]; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(BUILD)/$(1).hash; \
+  $(4) 2>&1 | tee $(BUILD)/$(1).log; \
+  test -f $(3); \
+  echo "$$hash" > $(BUILD)/$(1).hash; \
+fi
+endef
+
+.PHONY: synth floorplan scan pdn global_place place
+.PHONY: ci-flow ci-early ci-function ci-floorplan check-balance check-fanout clean
+.PHONY: signoff
+
+synth:
+	@$(call run_stage,synth,flow/synth.tcl flow/common.tcl $(SDC) $(RTL),$(BUILD)/synth.v,THREADS=$(THREADS) yosys -c flow/synth.tcl)
+
+floorplan: synth
+	@$(call run_stage,floorplan,$(call stage_inputs,floorplan,$(BUILD)/synth.v),$(BUILD)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+scan: floorplan
+	@$(call run_stage,scan,$(call stage_inputs,scan,$(BUILD)/floorplan.odb),$(BUILD)/scan.odb,$(OPENROAD) flow/scan.tcl)
+
+pdn: scan
+	@$(call run_stage,pdn,$(call stage_inputs,pdn,$(BUILD)/scan.odb),$(BUILD)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+global_place: pdn
+	@$(call run_stage,global_place,$(call stage_inputs,global_place,$(BUILD)/pdn.odb),$(BUILD)/global_place.odb,$(OPENROAD) flow/global_place.tcl)
+
+place: scan_stitch
+	@$(call run_stage,detail_place,$(call stage_inputs,detail_place,$(BUILD)/scan_stitch.odb),$(BUILD)/place.odb,$(OPENROAD) flow/detail_place.tcl)
+
+signoff:
+	@echo "$@: this stage has no script yet" >&2; exit 1
+
+# Flow checks for CI
+# The placed database is read again with the functional constraints, and every finding is printed
+# on a line of its own. Scan inputs that the stitching has not reached yet are open, so they are
+# the only unconstrained endpoints let through. Supply connections are checked logically here,
+# because the grid check needs legal rows and the power grid stage runs it before placement.
+define flow_checks
+source flow/common.tcl
+read_libraries
+read_db $$build_dir/global_place.odb
+read_sdc $$sdc_func
+set block [ord::get_db_block]
+
+tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -loops -generated_clocks}
+set open 0
+set finding ""
+foreach line [split $$setup_log \n] {
+  if {[regexp {^Warning: There (?:is|are) [0-9]+ (.*?)\.?$$} $$line -> finding]} {
+    continue
+  }
+  if {$$finding eq "" || ![regexp {^\s+(\S.*)$$} $$line -> name]} {
+    set finding ""
+    continue
+  }
+  if {[string match "unconstrained endpoint*" $$finding] && [regexp {^(.*)/([^/]+)$$} $$name -> instance pin]} {
+    set inst [$$block findInst $$instance]
+    if {$$inst eq "NULL"} {
+      set inst [$$block findInst [string map {[ \\[ ] \\]} $$instance]]
+    }
+    if {$$inst ne "NULL" && [[$$inst findITerm $$pin] getNet] eq "NULL"} {
+      incr open
+      continue
+    }
+  }
+  puts "ci-flow: $$finding: $$name"
+}
+puts "ci-flow: $$open open scan inputs left unconstrained"
+
+set core [$$block getCoreArea]
+foreach inst [$$block getInsts] {
+  set box [$$inst getBBox]
+  set inside [expr {[$$box xMin] >= [$$core xMin] && [$$box yMin] >= [$$core yMin] &&
+    [$$box xMax] <= [$$core xMax] && [$$box yMax] <= [$$core yMax]}]
+  if {[[$$inst getMaster] isBlock] && !([$$inst isFixed] && $$inside)} {
+    puts "ci-flow: illegal macro: [$$inst getName]"
+  }
+  foreach iterm [$$inst getITerms] {
+    if {[$$iterm getSigType] in {POWER GROUND} && [$$iterm getNet] eq "NULL"} {
+      puts "ci-flow: unconnected supply: [$$inst getName]/[[$$iterm getMTerm] getName]"
+    }
+  }
+}
+endef
+export flow_checks
+
+FLOW_FAILURES := ^ci-flow: [a-z ]+:|(STA-[0-9]+\]|Warning [0-9]+:).* not found|^\[ERROR|^Error|PSM-00(38|39|69)
+
+ci-flow: global_place
+	@echo "$$flow_checks" | $(OPENROAD) /dev/stdin 2>&1 | tee $(BUILD)/ci_flow.log
+	@if grep -E -H '$(FLOW_FAILURES)' $(BUILD)/{floorplan,scan,pdn,global_place,ci_flow}.log; then \
+	  echo "ci-flow: the flow through global placement is not clean" >&2; exit 1; \
+	fi
+	@echo "ci-flow: pass"
+
+ci-early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Warp-and-stack targets on the netlist, or on a database given as DB=build/rse/place.odb
+check-balance: synth
+	DB=$(DB) $(OPENROAD) scripts/stage_balance.tcl
+
+check-fanout: synth
+	DB=$(DB) $(OPENROAD) scripts/fanout.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+include flow/backend.mk

@@ -1,0 +1,36 @@
+# Margins, boundary and exceptions shared by both modes
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Register port crossings
+# The request, acknowledge and interrupt levels cross into two-flop synchronizers, and the
+# four-phase handshake holds each bundle stable for at least two cycles of the side that reads it.
+# We bound every path between the clocks to one core period, so a bundle always settles before
+# the request or acknowledge that it travels with is seen.
+set crossing_bound 8.333
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Hold checks between the two unrelated clocks are dropped, since the bound above covers them.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# Resets
+# Both resets are asserted asynchronously and released through their own synchronizer, or with
+# test_mode straight from the pin. We bound the pin to every reset pin to one core period, which
+# keeps the reset trees short.
+set reset_bound 8.333
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n cfg_rst_n}]
+# Removal from the pins is not checked, because the release is timed at the synchronizer.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -1,0 +1,70 @@
+# Kit views, corners and wire models shared by the OpenROAD stages
+
+set build_dir build/rse
+set sdc_func constraints/rse_func.sdc
+set sdc_shift constraints/rse_shift.sdc
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macro_lefs [lmap master $sram_masters {string cat $kit/sg13g2_sram/lef/$master.lef}]
+
+# Corners
+# The SRAM views of the fast corner are characterized at -55 C, the cells at -40 C.
+set corners {slow fast}
+set corner_suffix(slow,cells) slow_1p08V_125C
+set corner_suffix(slow,sram) slow_1p08V_125C
+set corner_suffix(fast,cells) fast_1p32V_m40C
+set corner_suffix(fast,sram) fast_1p32V_m55C
+
+proc corner_libraries {corner} {
+  global kit sram_masters corner_suffix
+  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner,cells).lib]
+  foreach master $sram_masters {
+    lappend files $kit/sg13g2_sram/lib/${master}_$corner_suffix($corner,sram).lib
+  }
+  return $files
+}
+
+proc read_libraries {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Cells kept out of mapping and repair
+# Clock gates come only from the RTL's wrapper, and latches and tri-state drivers have no use here.
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+}
+
+# Routing layers
+# TopMetal2 carries the chip grid, and TopMetal1 holds the block's supply pins.
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Wire models
+# Layer figures as correlated for this kit by the OpenROAD flow scripts. Metal1 has a tiny
+# positive capacitance because the correlated value came out negative.
+proc set_wire_parasitics {} {
+  set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
+  set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
+  set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
+  set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
+  set_layer_rc -via Via1 -resistance 2.0e-03
+  set_layer_rc -via Via2 -resistance 2.0e-03
+  set_layer_rc -via Via3 -resistance 2.0e-03
+  set_layer_rc -via Via4 -resistance 2.0e-03
+  set_layer_rc -via TopVia1 -resistance 0.4e-03
+  set_layer_rc -via TopVia2 -resistance 0.22e-03
+  set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
+  set_wire_rc -clock -resistance 2.48603e-03 -capacitance 1.44812e-04
+}

@@ -1,0 +1,170 @@
+# Clock tree, early SRAM branch and timing repair
+source flow/common.tcl
+source flow/reports.tcl
+read_libraries
+read_db $build_dir/place.odb
+set_wire_parasitics
+read_sdc $sdc_func
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins
+# They leave the tree builder's net before it runs and get a branch of their own from the port,
+# timed to lead the registers.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set sram_pins [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend sram_pins $inst $iterm
+  }
+}
+dict for {inst iterms} $sram_pins {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+puts "cts: [dict size $sram_pins] SRAMs taken off the register tree"
+
+# Register tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Early SRAM branch
+# Each SRAM gets a buffer chain from the port, first along the west side to the height of its
+# clock pins and then across to them, with a buffer every 200 um. The last buffer sits just
+# outside the macro's pin edge and drives its clock pins alone.
+set tree_loads [$clock_net getITerms]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set step [expr {200.0 * $dbu}]
+set port_box [$clock_port getBBox]
+set start_x [expr {[$port_box xMax] + round(30 * $dbu)}]
+set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+proc add_branch_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::branch_master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+set leaf_nets [dict create]
+set index 0
+dict for {inst iterms} $sram_pins {
+  set macro_box [$inst getBBox]
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+  }
+  set outside [expr {round(14 * $dbu)}]
+  if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+    set end_y [expr {[$macro_box yMin] - $outside}]
+  } else {
+    set end_y [expr {[$macro_box yMax] + $outside}]
+  }
+  set rise [expr {abs($end_y - $start_y)}]
+  set length [expr {$rise + abs($pin_x - $start_x)}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set net $clock_net
+  for {set k 1} {$k <= $count} {incr k} {
+    set travel [expr {$length * $k / $count}]
+    if {$travel <= $rise} {
+      set x $start_x
+      set y [expr {$start_y + ($end_y > $start_y ? $travel : -$travel)}]
+    } else {
+      set x [expr {$start_x + ($pin_x > $start_x ? 1 : -1) * ($travel - $rise)}]
+      set y $end_y
+    }
+    set net [add_branch_buffer clock_sram_${index}_$k $x $y $net]
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set leaf_nets $inst $net
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc sram_lead {inst corner} {
+  set iterm [lindex [dict get $::sram_pins $inst] 0]
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  return [expr {[mean_register_arrival clk $corner] - [pin_arrival $pin clk $corner]}]
+}
+
+# Lead of about 1.0 ns at the slow corner
+# A branch that arrives too late for the lead delays the whole register tree at its root, and one
+# that arrives too early gets buffers in front of its SRAM.
+set lead_target 1.0e-9
+set lead_tolerance 0.1e-9
+for {set round 0} {$round < 20} {incr round} {
+  set shortest [tcl::mathfunc::min {*}[lmap inst [dict keys $sram_pins] {sram_lead $inst slow}]]
+  if {$shortest >= $lead_target - $lead_tolerance} {
+    break
+  }
+  set pins [lmap iterm $tree_loads {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+    -buffer_name clock_root_delay_$round -net_name clock_root_delay
+  set root_delay [[[[lindex $tree_loads 0] getNet] getFirstOutput] getInst]
+  set tree_loads [list [$root_delay findITerm A]]
+  estimate_parasitics -placement
+}
+dict for {inst net} $leaf_nets {
+  for {set round 0} {$round < 20} {incr round} {
+    if {[sram_lead $inst slow] <= $lead_target + $lead_tolerance} {
+      break
+    }
+    set pins [lmap iterm [dict get $sram_pins $inst] {string cat [$inst getName]/[[$iterm getMTerm] getName]}]
+    set driver [[$net getFirstOutput] getInst]
+    set location [lmap value [$driver getLocation] {expr {double($value) / $dbu}}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
+      -buffer_name [$driver getName]_delay_$round -net_name [$driver getName]_delay
+    set net [[lindex [dict get $sram_pins $inst] 0] getNet]
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+
+# Constraints against the built tree
+# Port budgets follow the registers' mean clock arrival once the tree exists, so the SDC is read
+# again.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_clock_arrival clk
+report_clock_arrival cfg_clk
+set lead_pins {}
+dict for {inst iterms} $sram_pins {
+  foreach iterm $iterms {
+    lappend lead_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+report_sram_lead clk $lead_pins
+report_corner_slack "cts before repair"
+
+# Timing repair at both corners
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_arrival clk
+report_sram_lead clk $lead_pins
+report_corner_slack "cts"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,113 @@
+# Timing ECO on the routed block
+source flow/common.tcl
+source flow/reports.tcl
+read_libraries
+read_db $build_dir/detail_route.odb
+set_wire_parasitics
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_dont_use $dont_use_cells
+
+# Global routes afresh
+# The stored routes no longer match every net once antenna diodes and detailed routing have
+# changed it, and the repair stops on such a net (RSZ-0074), so we route globally again.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 100
+global_route -start_incremental
+
+# Extracted parasitics for every net that the repair leaves alone
+estimate_parasitics -global_routing
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/detail_route_$corner.spef
+}
+report_corner_slack "eco before"
+
+set block [ord::get_db_block]
+set worst_setup [sta::worst_slack_cmd max]
+set worst_hold [sta::worst_slack_cmd min]
+if {$worst_setup >= 0 && $worst_hold >= 0} {
+  puts "eco: no violations, the routed block is kept"
+  global_route -end_incremental
+  write_db $build_dir/eco.odb
+  exit
+}
+
+# Cells as routed
+# Every cell is locked while the repair's new and resized cells are legalized, so only those move.
+set before [dict create]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+repair_timing -setup_margin 0.0 -hold_margin 0.02 -repair_tns 100 -verbose
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
+    $inst setPlacementStatus [dict get $statuses [$inst getName]]
+  }
+}
+
+# Nets to route again
+# Detailed wires of every net on a new, resized or moved cell are removed, so that the router
+# connects them afresh from the incremental global routes.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set route_arguments [list -output_drc $build_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $build_dir/eco_antennas.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+global_connect
+
+write_db $build_dir/eco.odb
+
+# Routed timing after the ECO
+set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+set rules(slow) $rules_dir/ihp-sg13g2.max.magic.rules
+set rules(fast) $rules_dir/ihp-sg13g2.min.magic.rules
+foreach corner $corners {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules($corner)
+  write_spef $build_dir/eco_$corner.spef
+  read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+report_clock_arrival clk
+report_corner_slack "eco"
