@@ -1,7 +1,7 @@
 // Clip test terms, carried beside the warp from issue to the last rank.
 // The record-only bound X = -K*(n*Q - S^2) - 1 is formed while the pixel is still being fetched
-// and interpolated: S^2 - n*Q is compressed at W2 with the low half of its final add, and W3
-// finishes the add, multiplies by K and resolves X. Once p arrives, W6 resolves d = n*p - S and
+// and interpolated: S^2 - n*Q is compressed at W2 with the low part of its final add, W3 finishes
+// the add and multiplies by K, and W4 resolves X. Once p arrives, W6 resolves d = n*p - S and
 // W7 forms the sign of U = 16*d^2 + X, which is negative exactly when
 // 16*(n*p - S)^2 <= K*(n*Q - S^2), and registers the keep decision.
 module rse_stack_clip (
@@ -18,22 +18,21 @@ module rse_stack_clip (
   input  logic [7:0]            clip_k2,
   input  logic [79:0]           record,
   input  logic                  w1_frame_last,
-  input  logic [7:0]            w5_pixel_low,
-  input  logic [7:0]            w5_pixel_high_sum,
-  input  logic [7:0]            w5_pixel_high_carry,
-  input  logic                  w5_pixel_round,
+  input  logic [15:0]           w5_pixel,
 
   output logic [79:0]           w7_record,
   output logic                  w7_frame_last,
   output logic                  w7_keep,
-  output logic [15:0]           w7_pixel
+  output logic [2:0][15:0]      w7_pixel
 );
 
-  (* keep *) logic [2:0][7:0] k2_copy;
+  // Every copy below is its own register with a keep attribute, because synthesis merges equal
+  // registers. Each copy serves one slice of a wide product, so none drives more than 24 loads.
+  (* keep *) logic [9:0][7:0]  k2_copy;
 
-  logic [79:0] w1_record;
-  (* keep *) logic [2:0][7:0] w1_count;
-  (* keep *) logic [23:0]     w1_sum;
+  logic [79:0]                 w1_record;
+  (* keep *) logic [7:0][7:0]  w1_count;
+  (* keep *) logic [2:0][23:0] w1_sum;
 
   logic [79:0] w2_record;
   logic        w2_frame_last;
@@ -53,35 +52,47 @@ module rse_stack_clip (
   logic        w4_frame_last;
   logic [57:0] w4_bound;
 
-  logic [79:0] w5_record;
-  logic        w5_frame_last;
-  logic [57:0] w5_bound;
+  logic [79:0]                w5_record;
+  logic                       w5_frame_last;
+  logic [57:0]                w5_bound;
+  (* keep *) logic [1:0][7:0] w5_count;
 
-  logic [79:0] w6_record;
-  logic        w6_frame_last;
-  logic [57:0] w6_bound;
-  logic [15:0] w6_pixel;
-  logic [23:0] w6_magnitude;
-  (* keep *) logic [1:0] w6_sign;
+  logic [79:0]                 w6_record;
+  logic                        w6_frame_last;
+  logic [57:0]                 w6_bound;
+  logic [15:0]                 w6_pixel;
+  (* keep *) logic [3:0][23:0] w6_difference;
+  (* keep *) logic [14:0]      w6_sign;
 
   // local copies of K
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      k2_copy <= '0;
-    end else begin
-      k2_copy[0] <= clip_k2;
-      k2_copy[1] <= clip_k2;
-      k2_copy[2] <= clip_k2;
+  for (genvar i = 0; i < 10; i++) begin : g_k2_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        k2_copy[i] <= '0;
+      end else begin
+        k2_copy[i] <= clip_k2;
+      end
     end
   end
 
   // W1: the issued record, with copies of n and S for the wide products
   always_ff @(posedge gclk_w1) begin
     w1_record <= record;
-    w1_count[0] <= record[71:64];
-    w1_count[1] <= record[71:64];
-    w1_count[2] <= record[71:64];
-    w1_sum <= record[23:0];
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_w1_count
+    (* keep *)
+    always_ff @(posedge gclk_w1) begin
+      w1_count[i] <= record[71:64];
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_w1_sum
+    (* keep *)
+    always_ff @(posedge gclk_w1) begin
+      w1_sum[i] <= record[23:0];
+    end
   end
 
   // W2: S^2 - n*Q in carry-save form. The n*Q rows are inverted and the count of inverted rows
@@ -90,8 +101,9 @@ module rse_stack_clip (
   logic [21:0][49:0] negative_rows;
   logic [49:0]       negative_sum;
   logic [49:0]       negative_carry;
+  logic [20:0]       negative_low;
 
-  rse_stack_square #(.WIDTH(24)) u_sum_square (
+  rse_stack_square #(.WIDTH(24), .COPIES(3)) u_sum_square (
     .value (w1_sum),
     .rows  (sum_square)
   );
@@ -102,9 +114,9 @@ module rse_stack_clip (
 
   for (genvar k = 0; k < 8; k++) begin : g_product_row
     logic [39:0] masked;
-    assign masked[13:0] = w1_record[37:24] & {14{w1_count[0][k]}};
-    assign masked[27:14] = w1_record[51:38] & {14{w1_count[1][k]}};
-    assign masked[39:28] = w1_record[63:52] & {12{w1_count[2][k]}};
+    for (genvar i = 0; i < 8; i++) begin : g_slice
+      assign masked[5*i+4:5*i] = w1_record[24+5*i+4:24+5*i] & {5{w1_count[i][k]}};
+    end
     assign negative_rows[13+k] = ~({10'd0, masked} << k);
   end
 
@@ -116,9 +128,8 @@ module rse_stack_clip (
     .carry (negative_carry)
   );
 
-  // The final add is cut in the middle, so W2 and W3 each carry about half of the record terms.
-  logic [20:0] negative_low;
-
+  // The final add is cut after its low 20 bits, so W2 and W3 each carry about half of the
+  // record terms.
   assign negative_low = {1'b0, negative_sum[19:0]} + {1'b0, negative_carry[19:0]};
 
   always_ff @(posedge gclk_w2) begin
@@ -130,26 +141,25 @@ module rse_stack_clip (
     w2_negative_high_carry <= negative_carry[49:20];
   end
 
-  // W3: X = K*(S^2 - n*Q) - 1
+  // W3: K*(S^2 - n*Q) - 1, resolved in its low 29 bits
   logic [49:0]      negative;
   logic [8:0][57:0] bound_rows;
   logic [57:0]      bound_sum;
   logic [57:0]      bound_carry;
+  logic [29:0]      bound_low;
 
   assign negative[19:0] = w2_negative_low;
   assign negative[49:20] = w2_negative_high_sum + w2_negative_high_carry + {29'd0, w2_negative_low_carry};
 
   for (genvar k = 0; k < 8; k++) begin : g_bound_row
     logic [49:0] masked;
-    assign masked[16:0] = negative[16:0] & {17{k2_copy[0][k]}};
-    assign masked[33:17] = negative[33:17] & {17{k2_copy[1][k]}};
-    assign masked[49:34] = negative[49:34] & {16{k2_copy[2][k]}};
+    for (genvar i = 0; i < 10; i++) begin : g_slice
+      assign masked[5*i+4:5*i] = negative[5*i+4:5*i] & {5{k2_copy[i][k]}};
+    end
     assign bound_rows[k] = {{8{masked[49]}}, masked} << k;
   end
 
   assign bound_rows[8] = '1;
-
-  logic [29:0] bound_low;
 
   rse_warp_compressor #(.ROWS(9), .WIDTH(58)) u_bound (
     .rows  (bound_rows),
@@ -168,7 +178,7 @@ module rse_stack_clip (
     w3_bound_high_carry <= bound_carry[57:29];
   end
 
-  // W4: bound resolved; W5: carried
+  // W4: bound resolved
   always_ff @(posedge gclk_w4) begin
     w4_record <= w3_record;
     w4_frame_last <= w3_frame_last;
@@ -176,24 +186,31 @@ module rse_stack_clip (
     w4_bound[57:29] <= w3_bound_high_sum + w3_bound_high_carry + {28'd0, w3_bound_low_carry};
   end
 
+  // W5: carried, with copies of n for n*p
   always_ff @(posedge gclk_w5) begin
     w5_record <= w4_record;
     w5_frame_last <= w4_frame_last;
     w5_bound <= w4_bound;
   end
 
-  // W6: p from the top half of the interpolation sum, then d = n*p - S and its magnitude
-  logic [15:0]      pixel;
+  for (genvar i = 0; i < 2; i++) begin : g_w5_count
+    (* keep *)
+    always_ff @(posedge gclk_w5) begin
+      w5_count[i] <= w4_record[71:64];
+    end
+  end
+
+  // W6: d = n*p - S
   logic [9:0][24:0] difference_rows;
   logic [24:0]      difference_sum;
   logic [24:0]      difference_carry;
   logic [24:0]      difference;
 
-  assign pixel[7:0] = w5_pixel_low;
-  assign pixel[15:8] = w5_pixel_high_sum + w5_pixel_high_carry + {7'd0, w5_pixel_round};
-
   for (genvar k = 0; k < 8; k++) begin : g_difference_row
-    assign difference_rows[k] = w5_record[64+k] ? ({9'd0, pixel} << k) : 25'd0;
+    logic [15:0] masked;
+    assign masked[7:0] = w5_pixel[7:0] & {8{w5_count[0][k]}};
+    assign masked[15:8] = w5_pixel[15:8] & {8{w5_count[1][k]}};
+    assign difference_rows[k] = {9'd0, masked} << k;
   end
 
   assign difference_rows[8] = ~{1'b0, w5_record[23:0]};
@@ -211,12 +228,26 @@ module rse_stack_clip (
     w6_record <= w5_record;
     w6_frame_last <= w5_frame_last;
     w6_bound <= w5_bound;
-    w6_pixel <= pixel;
-    w6_magnitude <= difference[23:0] ^ {24{difference[24]}};
-    w6_sign <= {2{difference[24]}};
+    w6_pixel <= w5_pixel;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_w6_difference
+    (* keep *)
+    always_ff @(posedge gclk_w6) begin
+      w6_difference[i] <= difference[23:0];
+    end
+  end
+
+  // one sign copy for every eight bits that it inverts or masks
+  for (genvar i = 0; i < 15; i++) begin : g_w6_sign
+    (* keep *)
+    always_ff @(posedge gclk_w6) begin
+      w6_sign[i] <= difference[24];
+    end
   end
 
   // W7: sign of U = 16*d^2 + X, with d^2 = e^2 + s*(2e + 1) for e = |d| - s taken by inverting
+  logic [3:0][23:0]  magnitude;
   logic [24:0]       correction;
   logic [12:0][47:0] difference_square;
   logic [14:0][57:0] test_rows;
@@ -224,11 +255,18 @@ module rse_stack_clip (
   logic [57:0]       test_carry;
   logic [57:0]       test;
 
-  assign correction[12:0] = {w6_magnitude[11:0], 1'b1} & {13{w6_sign[0]}};
-  assign correction[24:13] = w6_magnitude[23:12] & {12{w6_sign[1]}};
+  for (genvar i = 0; i < 4; i++) begin : g_magnitude
+    for (genvar b = 0; b < 24; b++) begin : g_bit
+      assign magnitude[i][b] = w6_difference[i][b] ^ w6_sign[3*i+b/8];
+    end
+  end
 
-  rse_stack_square #(.WIDTH(24)) u_difference_square (
-    .value (w6_magnitude),
+  assign correction[7:0] = {magnitude[3][6:0], 1'b1} & {8{w6_sign[12]}};
+  assign correction[16:8] = magnitude[3][15:7] & {9{w6_sign[13]}};
+  assign correction[24:17] = magnitude[3][23:16] & {8{w6_sign[14]}};
+
+  rse_stack_square #(.WIDTH(24), .COPIES(3)) u_difference_square (
+    .value (magnitude[2:0]),
     .rows  (difference_square)
   );
 
@@ -251,7 +289,13 @@ module rse_stack_clip (
     w7_record <= w6_record;
     w7_frame_last <= w6_frame_last;
     w7_keep <= (w6_record[71:64] < 8'd3) || test[57];
-    w7_pixel <= w6_pixel;
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_w7_pixel
+    (* keep *)
+    always_ff @(posedge gclk_w7) begin
+      w7_pixel[i] <= w6_pixel;
+    end
   end
 
 endmodule

@@ -19,14 +19,15 @@ module rse_stack_skid #(
   logic [WIDTH-1:0] boundary_data;
   logic             beat;
 
-  logic [WIDTH-1:0] entry [2];
+  logic [WIDTH-1:0] head_entry;
+  logic [WIDTH-1:0] tail_entry;
   logic [1:0]       count;
   logic [1:0]       count_next;
-  logic             read_pointer;
-  logic             write_pointer;
   logic             empty;
   logic             push;
   logic             pop;
+  logic             push_head;
+  logic             push_tail;
 
   // boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,18 +46,23 @@ module rse_stack_skid #(
 
   assign beat = boundary_valid & ready_sampled;
 
-  // head of the stream
+  // The entries shift toward the head, so no pointer register selects the head.
   assign empty = (count == 2'd0);
   assign out_valid = !empty || beat;
-  assign out_data = empty ? boundary_data : entry[read_pointer];
+  assign out_data = empty ? boundary_data : head_entry;
 
   assign push = beat && !(empty && out_take);
   assign pop = out_take && !empty;
+  assign push_head = push && (empty || (count == 2'd1 && pop));
+  assign push_tail = push && !push_head;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= boundary_data;
+    if (pop || push_head) begin
+      head_entry <= push_head ? boundary_data : tail_entry;
+    end
+    if (push_tail) begin
+      tail_entry <= boundary_data;
     end
   end
 
@@ -65,17 +71,9 @@ module rse_stack_skid #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      if (pop) begin
-        read_pointer <= !read_pointer;
-      end
-      if (push) begin
-        write_pointer <= !write_pointer;
-      end
       in_ready <= (count_next == 2'd0) || (count_next == 2'd1 && !in_ready);
     end
   end

@@ -1,9 +1,9 @@
 // Record update: S + p and Q + p^2, then the new record by the keep decision
 module rse_stack_update (
-  input  logic [79:0] w7_record,
-  input  logic        w7_keep,
-  input  logic [15:0] w7_pixel,
-  output logic [79:0] updated
+  input  logic [79:0]      w7_record,
+  input  logic             w7_keep,
+  input  logic [2:0][15:0] w7_pixel,
+  output logic [79:0]      updated
 );
 
   logic [7:0]  count;
@@ -20,7 +20,7 @@ module rse_stack_update (
   assign rejected = w7_record[79:72];
 
   // new sums
-  rse_stack_square #(.WIDTH(16)) u_pixel_square (
+  rse_stack_square #(.WIDTH(16), .COPIES(3)) u_pixel_square (
     .value (w7_pixel),
     .rows  (pixel_square)
   );
@@ -38,7 +38,7 @@ module rse_stack_update (
   );
 
   assign square_next = square_sum + square_carry;
-  assign sum_next = w7_record[23:0] + {8'd0, w7_pixel};
+  assign sum_next = w7_record[23:0] + {8'd0, w7_pixel[0]};
 
   // A kept sample at n = 255 leaves the record as it is, because adding to S and Q without
   // counting would make n*Q - S^2 negative and reject every later sample of the pixel.

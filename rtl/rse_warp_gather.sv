@@ -18,8 +18,8 @@ module rse_warp_gather (
 );
 
   logic [3:0][31:0] read_data;
-  logic             w2_select_even;
-  logic             w2_select_odd;
+  (* keep *) logic [1:0] w2_select_even;
+  (* keep *) logic [1:0] w2_select_odd;
 
   for (genvar r = 0; r < 2; r++) begin : g_row
     for (genvar c = 0; c < 2; c++) begin : g_column
@@ -35,18 +35,22 @@ module rse_warp_gather (
     end
   end
 
-  always_ff @(posedge gclk_w2) begin
-    w2_select_even <= w1_select_even;
-    w2_select_odd <= w1_select_odd;
+  // one copy of each select for each row of banks
+  for (genvar r = 0; r < 2; r++) begin : g_select_copy
+    (* keep *)
+    always_ff @(posedge gclk_w2) begin
+      w2_select_even[r] <= w1_select_even;
+      w2_select_odd[r] <= w1_select_odd;
+    end
   end
 
   // Bank data goes through one 2:1 half-word select into its capture register, because the
   // macro's clock-to-output leaves no time for more.
   always_ff @(posedge gclk_w3) begin
-    w3_pixel[0] <= w2_select_even ? read_data[0][31:16] : read_data[0][15:0];
-    w3_pixel[1] <= w2_select_odd ? read_data[1][31:16] : read_data[1][15:0];
-    w3_pixel[2] <= w2_select_even ? read_data[2][31:16] : read_data[2][15:0];
-    w3_pixel[3] <= w2_select_odd ? read_data[3][31:16] : read_data[3][15:0];
+    w3_pixel[0] <= w2_select_even[0] ? read_data[0][31:16] : read_data[0][15:0];
+    w3_pixel[1] <= w2_select_odd[0] ? read_data[1][31:16] : read_data[1][15:0];
+    w3_pixel[2] <= w2_select_even[1] ? read_data[2][31:16] : read_data[2][15:0];
+    w3_pixel[3] <= w2_select_odd[1] ? read_data[3][31:16] : read_data[3][15:0];
   end
 
 endmodule

@@ -1,11 +1,13 @@
 // Source window loader: takes the tile stream and fills one half of the window banks.
 // Each beat is tagged at the boundary register (header, first tile of a frame, left column, last
 // tile) and passes a two-entry skid buffer. A header claims the next half once that half has been
-// released, records the window origin and, one cycle later, the source position of the tile's
-// first pixel. Pixel beats are then written one per cycle into the two banks of their row parity.
+// released, and one cycle later the source position of the tile's first pixel is stored for that
+// half relative to the window origin. Pixel beats are then written one per cycle into the two
+// banks of their row parity.
 module rse_warp_loader (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  warp_enable,
   input  logic [12:0]           frame_width,
@@ -42,8 +44,6 @@ module rse_warp_loader (
   output logic [1:0]            half_loaded,
   output logic [1:0]            half_first,
   output logic [1:0]            half_last,
-  output logic [1:0][15:0]      half_origin_x,
-  output logic [1:0][15:0]      half_origin_y,
   output logic [1:0][39:0]      half_start_x,
   output logic [1:0][39:0]      half_start_y,
 
@@ -71,14 +71,15 @@ module rse_warp_loader (
   logic [7:0]  tiles_y;
   logic [3:0]  arrival_tag;
 
-  logic [67:0] entry [2];
+  logic [67:0] head_entry;
+  logic [67:0] tail_entry;
   logic [1:0]  count;
   logic [1:0]  count_next;
-  logic        read_pointer;
-  logic        write_pointer;
   logic        empty;
   logic        push;
   logic        pop;
+  logic        push_head;
+  logic        push_tail;
 
   logic        head_valid;
   logic [67:0] head;
@@ -108,14 +109,33 @@ module rse_warp_loader (
 
   logic        step_valid;
   logic        step_half;
-  logic        step_first;
-  logic        step_left;
+  (* keep *) logic [7:0]  step_first;
+  (* keep *) logic [15:0] step_left;
+  logic [1:0]  step_enable;
+  logic [1:0]  gclk_step;
+  logic [1:0]  gclk_start;
   logic [39:0] row_base_x;
   logic [39:0] row_base_y;
   logic [39:0] tile_base_x;
   logic [39:0] tile_base_y;
+  logic [39:0] step_a;
+  logic [39:0] step_b;
+  logic [39:0] step_d;
+  logic [39:0] step_e;
+  logic [39:0] base_x;
+  logic [39:0] base_y;
+  logic [39:0] increment_x;
+  logic [39:0] increment_y;
+  logic [39:0] sum_x;
+  logic [39:0] sum_y;
+  logic [39:0] offset_x;
+  logic [39:0] offset_y;
   logic [39:0] next_x;
   logic [39:0] next_y;
+  logic [15:0] step_origin_x;
+  logic [15:0] step_origin_y;
+  logic [39:0] relative_x;
+  logic [39:0] relative_y;
 
   // boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,37 +191,36 @@ module rse_warp_loader (
     end
   end
 
-  // skid buffer
+  // skid buffer, shifting toward the head
   assign empty = (count == 2'd0);
   assign head_valid = !empty || beat;
-  assign head = empty ? {arrival_tag, boundary_data} : entry[read_pointer];
+  assign head = empty ? {arrival_tag, boundary_data} : head_entry;
   assign head_data = head[63:0];
   assign head_tag = head[67:64];
 
   assign push = beat && !(empty && take);
   assign pop = take && !empty;
+  assign push_head = push && (empty || (count == 2'd1 && pop));
+  assign push_tail = push && !push_head;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= {arrival_tag, boundary_data};
+    if (pop || push_head) begin
+      head_entry <= push_head ? {arrival_tag, boundary_data} : tail_entry;
+    end
+    if (push_tail) begin
+      tail_entry <= {arrival_tag, boundary_data};
     end
   end
 
+  // A beat can still arrive at each of the next two edges, so ready stays high only while both
+  // would find an entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
       tile_ready <= 1'b0;
     end else begin
       count <= count_next;
-      if (pop) begin
-        read_pointer <= !read_pointer;
-      end
-      if (push) begin
-        write_pointer <= !write_pointer;
-      end
       tile_ready <= warp_enable && ((count_next == 2'd0) || (count_next == 2'd1 && !tile_ready));
     end
   end
@@ -308,41 +327,117 @@ module rse_warp_loader (
     end
   end
 
-  // first pixel of each tile
-  assign next_x = step_first ? {{4{pending_c[29]}}, pending_c, 6'd0} :
-                  step_left ? row_base_x + {{11{pending_b[23]}}, pending_b, 5'd0} :
-                  tile_base_x + {{11{pending_a[23]}}, pending_a, 5'd0};
-  assign next_y = step_first ? {{4{pending_f[29]}}, pending_f, 6'd0} :
-                  step_left ? row_base_y + {{11{pending_e[23]}}, pending_e, 5'd0} :
-                  tile_base_y + {{11{pending_d[23]}}, pending_d, 5'd0};
+  // First pixel of each tile, one cycle after its header: the frame's offset for its first tile,
+  // one tile row down (plus 32b) at the left edge, and one tile to the right (plus 32a) elsewhere.
+  // The select registers are replicated, each copy serving five bits of each operand.
+  assign step_a = {{11{pending_a[23]}}, pending_a, 5'd0};
+  assign step_b = {{11{pending_b[23]}}, pending_b, 5'd0};
+  assign step_d = {{11{pending_d[23]}}, pending_d, 5'd0};
+  assign step_e = {{11{pending_e[23]}}, pending_e, 5'd0};
+
+  for (genvar i = 0; i < 8; i++) begin : g_step_select
+    assign base_x[5*i+4:5*i] = step_left[i] ? row_base_x[5*i+4:5*i] : tile_base_x[5*i+4:5*i];
+    assign base_y[5*i+4:5*i] = step_left[8+i] ? row_base_y[5*i+4:5*i] : tile_base_y[5*i+4:5*i];
+    assign increment_x[5*i+4:5*i] = step_left[i] ? step_b[5*i+4:5*i] : step_a[5*i+4:5*i];
+    assign increment_y[5*i+4:5*i] = step_left[8+i] ? step_e[5*i+4:5*i] : step_d[5*i+4:5*i];
+  end
+
+  assign sum_x = base_x + increment_x;
+  assign sum_y = base_y + increment_y;
+  assign offset_x = {{4{pending_c[29]}}, pending_c, 6'd0};
+  assign offset_y = {{4{pending_f[29]}}, pending_f, 6'd0};
+
+  for (genvar i = 0; i < 4; i++) begin : g_step_first
+    assign next_x[10*i+9:10*i] = step_first[i] ? offset_x[10*i+9:10*i] : sum_x[10*i+9:10*i];
+    assign next_y[10*i+9:10*i] = step_first[4+i] ? offset_y[10*i+9:10*i] : sum_y[10*i+9:10*i];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
       step_half <= 1'b0;
-      step_first <= 1'b0;
-      step_left <= 1'b0;
     end else begin
       step_valid <= accept_header;
       if (accept_header) begin
         step_half <= target;
-        step_first <= head_tag[TAG_FIRST];
-        step_left <= head_tag[TAG_LEFT];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_valid) begin
-      tile_base_x <= next_x;
-      tile_base_y <= next_y;
-      half_start_x[step_half] <= next_x;
-      half_start_y[step_half] <= next_y;
-      if (step_first || step_left) begin
-        row_base_x <= next_x;
-        row_base_y <= next_y;
+  for (genvar i = 0; i < 8; i++) begin : g_step_first_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_first[i] <= 1'b0;
+      end else if (accept_header) begin
+        step_first[i] <= head_tag[TAG_FIRST];
       end
     end
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_step_left_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_left[i] <= 1'b0;
+      end else if (accept_header) begin
+        step_left[i] <= head_tag[TAG_LEFT];
+      end
+    end
+  end
+
+  // Only the integer part changes, because the origin is a whole pixel.
+  assign relative_x[21:0] = next_x[21:0];
+  assign relative_x[39:22] = next_x[39:22] - {{2{step_origin_x[15]}}, step_origin_x};
+  assign relative_y[21:0] = next_y[21:0];
+  assign relative_y[39:22] = next_y[39:22] - {{2{step_origin_y[15]}}, step_origin_y};
+
+  always_ff @(posedge clk) begin
+    if (accept_header) begin
+      step_origin_x <= head_data[15:0];
+      step_origin_y <= head_data[31:16];
+    end
+  end
+
+  // The positions are wide and written once a tile, so they sit behind clock gates.
+  assign step_enable[0] = step_valid;
+  assign step_enable[1] = step_valid && (step_first[0] || step_left[0]);
+
+  for (genvar i = 0; i < 2; i++) begin : g_step_gate
+    rse_clock_gate u_step_gate (
+      .clk         (clk),
+      .enable      (step_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (gclk_step[i])
+    );
+
+    rse_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (step_valid && step_half == i),
+      .test_enable (scan_en),
+      .gclk        (gclk_start[i])
+    );
+
+    logic [39:0] start_x;
+    logic [39:0] start_y;
+
+    always_ff @(posedge gclk_start[i]) begin
+      start_x <= relative_x;
+      start_y <= relative_y;
+    end
+
+    assign half_start_x[i] = start_x;
+    assign half_start_y[i] = start_y;
+  end
+
+  always_ff @(posedge gclk_step[0]) begin
+    tile_base_x <= next_x;
+    tile_base_y <= next_y;
+  end
+
+  always_ff @(posedge gclk_step[1]) begin
+    row_base_x <= next_x;
+    row_base_y <= next_y;
   end
 
   // half state
@@ -372,13 +467,6 @@ module rse_warp_loader (
         half_started[tile_done_half] <= 1'b0;
         half_loaded[tile_done_half] <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept_header) begin
-      half_origin_x[target] <= head_data[15:0];
-      half_origin_y[target] <= head_data[31:16];
     end
   end
 

@@ -60,8 +60,6 @@ module rse_warp_stack (
   logic [1:0]  half_loaded;
   logic [1:0]  half_first;
   logic [1:0]  half_last;
-  logic [1:0][15:0] half_origin_x;
-  logic [1:0][15:0] half_origin_y;
   logic [1:0][39:0] half_start_x;
   logic [1:0][39:0] half_start_y;
 
@@ -84,20 +82,20 @@ module rse_warp_stack (
   logic             w1_tile_last;
   logic             w1_frame_last;
   logic [3:0][15:0] w3_pixel;
-  logic [7:0]       w5_pixel_low;
-  logic [7:0]       w5_pixel_high_sum;
-  logic [7:0]       w5_pixel_high_carry;
-  logic             w5_pixel_round;
+  logic [15:0]      w5_pixel;
   logic [79:0]      w7_record;
   logic             w7_frame_last;
   logic             w7_keep;
-  logic [15:0]      w7_pixel;
+  logic [2:0][15:0] w7_pixel;
   logic [79:0]      updated;
 
   // hold
   assign arrive = valid[7] && !hold[2];
 
-  // Each replica uses its own state for the arriving record, so the three are never merged.
+  // The output stage holds three records. A hold set here stops the pipeline one edge later, so
+  // it rises once the stage and the record arriving now make three, which leaves room for the
+  // record still moving at the next edge. Each replica uses its own state for the arriving
+  // record, so the three are never merged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
@@ -145,6 +143,7 @@ module rse_warp_stack (
   rse_warp_loader u_loader (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .warp_enable        (warp_enable),
     .frame_width        (frame_width),
     .frame_height       (frame_height),
@@ -175,8 +174,6 @@ module rse_warp_stack (
     .half_loaded        (half_loaded),
     .half_first         (half_first),
     .half_last          (half_last),
-    .half_origin_x      (half_origin_x),
-    .half_origin_y      (half_origin_y),
     .half_start_x       (half_start_x),
     .half_start_y       (half_start_y),
     .tile_done          (tile_done),
@@ -206,8 +203,6 @@ module rse_warp_stack (
     .half_loaded    (half_loaded),
     .half_first     (half_first),
     .half_last      (half_last),
-    .half_origin_x  (half_origin_x),
-    .half_origin_y  (half_origin_y),
     .half_start_x   (half_start_x),
     .half_start_y   (half_start_y),
     .pending_a      (pending_a),
@@ -248,42 +243,36 @@ module rse_warp_stack (
   );
 
   rse_warp_interp u_interp (
-    .gclk_w2             (gclk_rank[2]),
-    .gclk_w3             (gclk_rank[3]),
-    .gclk_w4             (gclk_rank[4]),
-    .gclk_w5             (gclk_rank[5]),
-    .w1_fraction_x       (w1_fraction_x),
-    .w1_fraction_y       (w1_fraction_y),
-    .w1_parity_x         (w1_parity_x),
-    .w1_parity_y         (w1_parity_y),
-    .w3_pixel            (w3_pixel),
-    .w5_pixel_low        (w5_pixel_low),
-    .w5_pixel_high_sum   (w5_pixel_high_sum),
-    .w5_pixel_high_carry (w5_pixel_high_carry),
-    .w5_pixel_round      (w5_pixel_round)
+    .gclk_w2       (gclk_rank[2]),
+    .gclk_w3       (gclk_rank[3]),
+    .gclk_w4       (gclk_rank[4]),
+    .gclk_w5       (gclk_rank[5]),
+    .w1_fraction_x (w1_fraction_x),
+    .w1_fraction_y (w1_fraction_y),
+    .w1_parity_x   (w1_parity_x),
+    .w1_parity_y   (w1_parity_y),
+    .w3_pixel      (w3_pixel),
+    .w5_pixel      (w5_pixel)
   );
 
   rse_stack_clip u_clip (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .gclk_w1             (gclk_rank[1]),
-    .gclk_w2             (gclk_rank[2]),
-    .gclk_w3             (gclk_rank[3]),
-    .gclk_w4             (gclk_rank[4]),
-    .gclk_w5             (gclk_rank[5]),
-    .gclk_w6             (gclk_rank[6]),
-    .gclk_w7             (gclk_rank[7]),
-    .clip_k2             (clip_k2),
-    .record              (record),
-    .w1_frame_last       (w1_frame_last),
-    .w5_pixel_low        (w5_pixel_low),
-    .w5_pixel_high_sum   (w5_pixel_high_sum),
-    .w5_pixel_high_carry (w5_pixel_high_carry),
-    .w5_pixel_round      (w5_pixel_round),
-    .w7_record           (w7_record),
-    .w7_frame_last       (w7_frame_last),
-    .w7_keep             (w7_keep),
-    .w7_pixel            (w7_pixel)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .gclk_w1       (gclk_rank[1]),
+    .gclk_w2       (gclk_rank[2]),
+    .gclk_w3       (gclk_rank[3]),
+    .gclk_w4       (gclk_rank[4]),
+    .gclk_w5       (gclk_rank[5]),
+    .gclk_w6       (gclk_rank[6]),
+    .gclk_w7       (gclk_rank[7]),
+    .clip_k2       (clip_k2),
+    .record        (record),
+    .w1_frame_last (w1_frame_last),
+    .w5_pixel      (w5_pixel),
+    .w7_record     (w7_record),
+    .w7_frame_last (w7_frame_last),
+    .w7_keep       (w7_keep),
+    .w7_pixel      (w7_pixel)
   );
 
   rse_stack_update u_update (

@@ -1,9 +1,10 @@
 // Tile walker and address generator, the first rank of the pipeline.
 // The walker steps the source position of each output pixel in raster order inside the tile with
-// exact accumulators (plus a along a row, plus b from row to row), and issues a pixel whenever its
-// window is loaded, its record is waiting and the pipeline is not held. In the issuing cycle the
-// position is split into the window index and the weight fraction, clamped to the window and
-// turned into one word address for each of the four banks.
+// exact accumulators (plus a along a row, plus b from row to row). The loader gives the first
+// position relative to the window origin, so the integer part is the window index directly. A
+// pixel is issued whenever its window is loaded, its record is waiting and the pipeline is not
+// held, and in that cycle its index is clamped to the window and turned into one word address
+// for each of the four banks.
 module rse_warp_walker (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -14,8 +15,6 @@ module rse_warp_walker (
   input  logic [1:0]            half_loaded,
   input  logic [1:0]            half_first,
   input  logic [1:0]            half_last,
-  input  logic [1:0][15:0]      half_origin_x,
-  input  logic [1:0][15:0]      half_origin_y,
   input  logic [1:0][39:0]      half_start_x,
   input  logic [1:0][39:0]      half_start_y,
   input  logic [23:0]           pending_a,
@@ -57,22 +56,25 @@ module rse_warp_walker (
   logic        start_first;
   logic [39:0] start_x;
   logic [39:0] start_y;
-  logic [23:0] step_b;
-  logic [23:0] step_e;
+  logic [23:0] start_b;
+  logic [23:0] start_e;
 
   logic [23:0] active_a;
   logic [23:0] active_b;
   logic [23:0] active_d;
   logic [23:0] active_e;
-  logic [39:0] position_x;
-  logic [39:0] position_y;
-  logic [39:0] line_x;
-  logic [39:0] line_y;
+  (* keep *) logic [3:0][1:0] active_sign;
+  logic [39:0] step_a;
+  logic [39:0] step_b;
+  logic [39:0] step_d;
+  logic [39:0] step_e;
+  logic [39:0] w1_position_x;
+  logic [39:0] w1_position_y;
+  logic [39:0] w1_line_x;
+  logic [39:0] w1_line_y;
 
-  logic [15:0] origin_x;
-  logic [15:0] origin_y;
-  logic [18:0] offset_x;
-  logic [18:0] offset_y;
+  logic [17:0] offset_x;
+  logic [17:0] offset_y;
   logic        below_x;
   logic        above_x;
   logic        below_y;
@@ -103,8 +105,8 @@ module rse_warp_walker (
   assign start_first = half_first[start_half];
   assign start_x = half_start_x[start_half];
   assign start_y = half_start_y[start_half];
-  assign step_b = start_first ? pending_b : active_b;
-  assign step_e = start_first ? pending_e : active_e;
+  assign start_b = start_first ? pending_b : active_b;
+  assign start_e = start_first ? pending_e : active_e;
   assign frame_begin = start && start_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,40 +149,59 @@ module rse_warp_walker (
     end
   end
 
-  // The current tile's origin is copied with its first position, which keeps the half select out
-  // of the address path.
+  // The sign of each coefficient has copies of its own, each extending it over eight bits.
+  for (genvar i = 0; i < 2; i++) begin : g_sign_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_sign[0][i] <= 1'b0;
+        active_sign[1][i] <= 1'b0;
+        active_sign[2][i] <= 1'b0;
+        active_sign[3][i] <= 1'b0;
+      end else if (start && start_first) begin
+        active_sign[0][i] <= pending_a[23];
+        active_sign[1][i] <= pending_b[23];
+        active_sign[2][i] <= pending_d[23];
+        active_sign[3][i] <= pending_e[23];
+      end
+    end
+  end
+
+  assign step_a = {{8{active_sign[0][1]}}, {8{active_sign[0][0]}}, active_a};
+  assign step_b = {{8{active_sign[1][1]}}, {8{active_sign[1][0]}}, active_b};
+  assign step_d = {{8{active_sign[2][1]}}, {8{active_sign[2][0]}}, active_d};
+  assign step_e = {{8{active_sign[3][1]}}, {8{active_sign[3][0]}}, active_e};
+
   always_ff @(posedge clk) begin
     if (start) begin
-      origin_x <= half_origin_x[start_half];
-      origin_y <= half_origin_y[start_half];
-      position_x <= start_x;
-      position_y <= start_y;
-      line_x <= start_x + {{16{step_b[23]}}, step_b};
-      line_y <= start_y + {{16{step_e[23]}}, step_e};
+      w1_position_x <= start_x;
+      w1_position_y <= start_y;
+      w1_line_x <= start_x + {{16{start_b[23]}}, start_b};
+      w1_line_y <= start_y + {{16{start_e[23]}}, start_e};
     end else if (issue) begin
       if (row_end) begin
-        position_x <= line_x;
-        position_y <= line_y;
-        line_x <= line_x + {{16{active_b[23]}}, active_b};
-        line_y <= line_y + {{16{active_e[23]}}, active_e};
+        w1_position_x <= w1_line_x;
+        w1_position_y <= w1_line_y;
+        w1_line_x <= w1_line_x + step_b;
+        w1_line_y <= w1_line_y + step_e;
       end else begin
-        position_x <= position_x + {{16{active_a[23]}}, active_a};
-        position_y <= position_y + {{16{active_d[23]}}, active_d};
+        w1_position_x <= w1_position_x + step_a;
+        w1_position_y <= w1_position_y + step_d;
       end
     end
   end
 
   // window position and clamp
-  assign offset_x = {position_x[39], position_x[39:22]} - {{3{origin_x[15]}}, origin_x};
-  assign offset_y = {position_y[39], position_y[39:22]} - {{3{origin_y[15]}}, origin_y};
-  assign below_x = offset_x[18];
-  assign below_y = offset_y[18];
-  assign above_x = !offset_x[18] && (offset_x[17:0] > 18'd42);
-  assign above_y = !offset_y[18] && (offset_y[17:0] > 18'd42);
+  assign offset_x = w1_position_x[39:22];
+  assign offset_y = w1_position_y[39:22];
+  assign below_x = offset_x[17];
+  assign below_y = offset_y[17];
+  assign above_x = !offset_x[17] && (offset_x[16:0] > 17'd42);
+  assign above_y = !offset_y[17] && (offset_y[16:0] > 17'd42);
   assign index_x = below_x ? 6'd0 : above_x ? 6'd42 : offset_x[5:0];
   assign index_y = below_y ? 6'd0 : above_y ? 6'd42 : offset_y[5:0];
-  assign fraction_x = below_x ? 8'd0 : above_x ? 8'd255 : position_x[21:14];
-  assign fraction_y = below_y ? 8'd0 : above_y ? 8'd255 : position_y[21:14];
+  assign fraction_x = below_x ? 8'd0 : above_x ? 8'd255 : w1_position_x[21:14];
+  assign fraction_y = below_y ? 8'd0 : above_y ? 8'd255 : w1_position_y[21:14];
 
   // bank addresses
   assign column_word[0] = index_x[5:2] + {3'd0, index_x[1] & index_x[0]};
