@@ -49,3 +49,10 @@ set_input_delay {*}$port_outside -max $port_half [get_ports {scan_in[8]}]
 set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$port_outside -max $port_half [get_ports {scan_out[8]}]
 set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# Test controls held low
+# scan_en and test_mode are static in functional use, so we hold them at 0 here and at 1 in the
+# shift mode. Timing the scan enable against the 120 MHz clock would only size its tree for a
+# transition that never happens at speed.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]

@@ -5,7 +5,7 @@
 # sta -no_splash -exit scripts/stage_balance.tcl           synthesized netlist as it is
 
 source flow/common.tcl
-set rank_count 9
+set rank_count 8
 set spread_limit 1.2
 set pipeline u_warp_stack
 
