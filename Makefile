@@ -121,10 +121,10 @@ ci-flow: global_place
 	@echo "ci-flow: pass"
 
 ci-early: global_place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
 
 ci-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it. A second reading of the plan added six more cases (S1 to S6). Each finding below
+changed the plan, and each names the test or run that covers it. Bench runs are the entries of
+``design.json`` (``+test=...``), and the run records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rec_out_ready`` sampled into a register is one edge late, so a record is lost or repeated
+       and the rest of the frame lands one pixel off.
+     - serious
+     - ``rec_out_ready`` drives the output stage's load enables directly. The output stage holds
+       three records so that a registered hold still keeps one record per cycle.
+     - ``stalls`` runs: ``rec_out_ready`` random every cycle, order, count and value of every
+       record.
+   * - R2
+     - A reset on one side clears a bundle that the other side is still sampling, so a read is
+       acknowledged with 0 or a write lands with a wrong value.
+     - serious
+     - Address, direction, write data and read data in flip-flops without reset. A transfer whose
+       request or acknowledge has entered the other synchronizer completes with its own bundle.
+     - ``resets`` runs: each reset in each cycle of a read and a write, both clocks, minimum
+       lengths, access in the first cycle after release.
+   * - R3
+     - Scanning 64 entries after a line end misses the start of a window at column 0 of the next
+       line, and row-0 windows are scanned before the solve writes the new origins.
+     - serious
+     - Scan during row R for windows of row R+1, opening at the line mark. The write-back is
+       followed by a row-0 scan, and the solve ends before the next frame.
+     - ``allocator``: entry 63 at column 0 with the 80-cycle line period, windows on the first
+       and last rows.
+   * - R4
+     - A corner-cluster 180 degree flip needs 95-bit offset numerators, so a 90-bit datapath wraps
+       to an in-range wrong offset.
+     - serious
+     - Numerators and dividend of 101 bits signed, each compared with its limit times ``det``
+       before dividing.
+     - ``model/check_model.py`` width sweep, and ``solve_r4`` (flip frame needs a 93-bit offset
+       numerator).
+   * - R5
+     - The first rank table put about 6.6 ns in W5 and under 2 ns in W4, a spread of 4 ns.
+     - serious
+     - Ranks re-cut from synthesis delays into eight ranks W1 to W8. ``scripts/stage_balance.tcl``
+       reports every rank.
+     - Stage balance at synthesis: spread 0.61 ns (run 01). The routed figure is in the run
+       record of the routed run.
+   * - R6
+     - A 7.5 ns rank fails once derate, uncertainty and scan setup are added.
+     - moderate
+     - Ranks sized below 6.2 ns at synthesis, which leaves room for routing.
+     - Placed slow-corner timing (run 01), routed timing (run 02).
+   * - R7
+     - The bank cluster is 609.5 um tall against an H/2 of 607 to 618 um, with no room for halos.
+     - serious
+     - Channel derived from H/2 in the floorplan script, 10 um halos.
+     - ``scripts/check_floorplan.tcl``: H/2 is 725.76 um and the channel 263.54 um (run 01), and
+       global-route overflow.
+   * - R8
+     - Rank gates enabled by ``~hold & valid`` take a pixel twice after a bubble, and with the
+       rank's own valid as enable the empty pipeline never starts.
+     - serious
+     - Valid bits gated by ``~hold`` alone, data flip-flops by ``~hold & valid_in``.
+     - ``stalls`` runs: random record and window gaps, exactly 1,024 records per tile.
+   * - R9
+     - The banks keep reading during a hold, so the held pixel is interpolated from the next
+       pixel's neighbours.
+     - serious
+     - A hold replica drops the banks' read enable, and the read data wait in the capture
+       register.
+     - ``stalls`` runs: long holds at the start, middle and end of every tile, bit-exact.
+   * - R10
+     - The record's ``n`` and ``S`` feed 40 and more partial products, over the 24-load target.
+     - moderate
+     - ``n``, ``S``, ``p`` and the weights replicated, each copy with a keep attribute.
+     - ``scripts/fanout.tcl``: 21 loads at most at synthesis (run 01).
+   * - R11
+     - A 0.5 ns early SRAM clock misses the bank input holds, and a lead set at slow shrinks to
+       0.2 ns at fast.
+     - moderate
+     - Lead of about 1.0 ns at slow, hold buffers budgeted on the bank inputs, both corners read.
+     - CTS stage report of the routed run (run 02).
+   * - R12
+     - SLOTS from 6 to 12 moves the count by -2,200 to +4,400, not by about 3,000 each way.
+     - minor
+     - Text corrected.
+     - Cell count at the first synthesis (run 01).
+   * - S1
+     - A solve ends while the warp is still on a frame, so the rest of the frame steps with new
+       coefficients while its windows were fetched for the old ones.
+     - serious
+     - Working set copied at the header of a frame's tile 0 and held for the frame, readable as
+       ``WARP_A`` to ``WARP_F``.
+     - ``workload`` (solve ends mid-warp), ``limits`` (back-to-back one-tile frames with their own
+       transforms).
+   * - S2
+     - A star predicted outside the frame gets a clamped window without the star, and noise gives
+       a false centroid.
+     - serious
+     - ``ACTIVE`` cleared for a prediction outside the frame, and the star is predicted again after
+       every solve.
+     - ``allocator`` and ``solve_r4`` (stars predicted off the frame).
+   * - S3
+     - At ``n = 255`` the sums kept growing, so ``n*Q - S^2`` turns negative and every later sample
+       is rejected.
+     - serious
+     - At ``n = 255`` a kept sample leaves the record unchanged.
+     - ``warp_edges`` (records at ``n`` = 254 and 255).
+   * - S4
+     - Slots that finish on row L were not free for row L+1, so six windows on rows 0 to 15 and six
+       on rows 16 to 31 skipped stars.
+     - serious
+     - A slot whose last row is L counts as free for row L+1, with a holding register for each
+       slot.
+     - ``allocator`` frames B1 and B2.
+   * - S5
+     - The loader could overwrite a half whose last pixel was held before its bank read.
+     - serious
+     - A half is released only after the read of its tile's last pixel has been clocked with the
+       hold low, and the half number travels with each pixel.
+     - ``stalls`` runs: holds swept over the last 26 pixels of the tiles.
+   * - S6
+     - Windows on row 0 were never opened in the first frame after enabling the unit.
+     - serious
+     - A row-0 scan runs when ``CENT_EN`` is set.
+     - ``allocator`` and ``regs`` (row-0 stars in the first frame).

@@ -1,0 +1,30 @@
+Runs
+====
+
+One line for each run of the flow that decided something. Slacks are in ns at the slow corner in
+functional mode unless the record says otherwise. Hold before the clock tree is read with ideal
+clocks and has not been repaired, so it is given only from the tree on. Area is the standard-cell
+area without fill, in mm2. Each run's record gives the commit it was built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 10 10 10 10 10 20
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01
+     - placement
+     - -0.103
+     - -0.17
+     - not repaired
+     - none (global placement)
+     - not routed
+     - 0.96
+     - ``01_first_placement.rst``
