@@ -185,7 +185,8 @@ Register port
 
 The host is synchronous to ``cfg_clk``. While ``cfg_ack`` is low it drives ``cfg_addr``,
 ``cfg_we`` and ``cfg_wdata`` and raises ``cfg_req``. It holds all four until ``cfg_ack`` is high.
-For a read it takes ``cfg_rdata`` while ``cfg_ack`` is high. It then drops ``cfg_req`` and waits
+For a read it takes ``cfg_rdata`` while ``cfg_ack`` is high. ``cfg_rdata`` changes only when
+``cfg_ack`` rises for a read, or in reset, so it keeps the last value read through writes. It then drops ``cfg_req`` and waits
 for ``cfg_ack`` to fall before it starts the next transfer. The block raises ``cfg_ack`` only after
 the access has been performed in the core domain, and drops it after ``cfg_req`` has fallen.
 
@@ -301,6 +302,9 @@ read 0.
      - [11:0] ``X0`` and [23:12] ``Y0``, the next window origin in pixels, [24] ``VALID``, [25]
        ``ACTIVE``.
 
+A status event in the same cycle as a write that clears its ``STATUS`` bit leaves the bit set.
+A counter cleared in the same cycle as an event reads 1.
+
 The ``SUM`` registers hold the exact sums of the last solved frame. They are latched when the solve
 starts and are 0 after reset.
 
@@ -411,10 +415,12 @@ cycles.
        pipeline, its skid buffers and its output stage are emptied, centroid windows are closed
        and the solve stops. ``tile_ready``, ``rec_in_ready`` and ``rec_out_valid`` are low and
        pixels are ignored from the assertion until the reset has been released. SRAM contents are
-       kept. The register port side is not touched. A register transfer whose ``cfg_req`` is still
-       high when the reset ends is performed after the reset, with its own address and data, and a
-       read returns the value after the reset. No transfer is acknowledged while the core is in
-       reset.
+       kept. The register port side is not touched. A transfer whose acknowledge had already
+       entered the register port's synchronizer completes with the data read before the reset.
+       Otherwise a transfer whose ``cfg_req`` is still high when the reset ends is performed after
+       the reset (a second time, if it had been performed before), with its own address and data,
+       and a read returns the value after the reset. No transfer is acknowledged while the core is
+       in reset.
    * - ``cfg_rst_n`` alone
      - The register port side returns to idle with ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` low.
        A transfer whose request has already entered the core's synchronizer is completed in the

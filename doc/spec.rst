@@ -251,16 +251,55 @@ one 3:2 level costs two XOR delays, about 0.6 ns at the slow corner. Each rank i
 7.2 ns at synthesis. A 7.5 ns path fails once the 5% derate, the 250 ps uncertainty and the scan
 flop's setup are added, and the narrower band leaves room for the spread that routing adds.
 
-The rank table, with the worst path of each rank from the first synthesis, is kept in the run
-records (``runs/``) together with the stage-balance report.
+The first synthesis re-cut the plan's nine ranks into eight. Coordinate issue is the walker's
+step in W1, and the record leaves the output stage's register one cycle after W8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Rank
+     - Data path
+     - Side band
+   * - W1
+     - walker accumulators, window position, clamp, four bank addresses
+     - record taken from the skid buffer
+   * - W2
+     - bank read (macro)
+     - ``S^2 - n*Q`` compressed, low 20 bits added
+   * - W3
+     - bank capture with the half-word select
+     - ``K*(S^2 - n*Q) - 1``
+   * - W4
+     - interpolation row sums
+     - bound resolved
+   * - W5
+     - column sum and rounding, giving ``p``
+     -
+   * - W6
+     - ``d = n*p - S``
+     -
+   * - W7
+     - sign of ``16*d^2`` plus the bound, keep decision
+     -
+   * - W8
+     - ``S + p``, ``Q + p^2``, record update into the output stage
+     -
+
+The latency is 9 cycles when the record arrives last and 10 when the window's last beat does.
+Records that queued while a window loaded leave one per cycle behind the first, so the largest
+latency at the ports is 11 cycles. The worst path of each rank is in the run records.
 
 Hold and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``rec_out_ready`` drives the load enables of the output stage directly. A ready that was first
 registered would be one cycle late and would lose or repeat a record. The pipeline hold is computed
-from registered output-stage state, registered again, and replicated so that no copy drives more
-than 24 loads. The output stage has room for every record that moves before the hold takes effect.
+from registered output-stage state and replicated three times, each copy from its own state, so
+that no copy drives more than 24 loads. The output stage holds three records, the ``rec_out``
+register and two entries behind it. The hold rises when the occupancy plus the arriving record
+reaches three, so every record that moves before the hold takes effect has room, and a two-record
+stage would halve the throughput under a registered hold.
 
 Each rank's valid bits are clocked through a gate enabled by ``~hold`` alone, and its data
 flip-flops through a gate enabled by ``~hold & valid_in``. A bubble therefore neither repeats a
