@@ -167,4 +167,6 @@ report_corner_slack "cts"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# Supplies of the cells added in this stage
+global_connect
 write_db $build_dir/cts.odb

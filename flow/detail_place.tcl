@@ -22,6 +22,8 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew}
 
+# Supplies of the cells added in this stage
+global_connect
 write_db $build_dir/place.odb
 
 # Layout picture

@@ -83,4 +83,6 @@ foreach net {VDD VSS} {
 set_dont_use $dont_use_cells
 global_placement -routability_driven -timing_driven -density 0.60
 
+# Supplies of the cells added in this stage
+global_connect
 write_db $build_dir/global_place.odb

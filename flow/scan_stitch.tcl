@@ -260,4 +260,6 @@ set file [open $build_dir/scan_chains.txt w]
 puts $file [join $report \n]
 close $file
 
+# Supplies of the cells added in this stage
+global_connect
 write_db $build_dir/scan_stitch.odb
