@@ -105,7 +105,7 @@ module rse_cent_divider #(
           end
         end
         LOAD_X: begin
-          state <= empty ? IDLE : DIVIDE_X;
+          state <= state_t'(empty ? IDLE : DIVIDE_X);
         end
         DIVIDE_X: begin
           if (step == 3'd7) begin

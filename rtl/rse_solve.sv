@@ -136,12 +136,12 @@ module rse_solve (
       default:    begin column_u = A_C02; column_v = A_C12; column_1 = A_C22; end
     endcase
     case (unit)
-      U_C00:   pick = (term == 2'd0) ? '{A_SV,  B_SV}  : '{A_SVV, B_N};
-      U_C01:   pick = (term == 2'd0) ? '{A_SUV, B_N}   : '{A_SV,  B_SU};
-      U_C02:   pick = (term == 2'd0) ? '{A_SVV, B_SU}  : '{A_SUV, B_SV};
-      U_C11:   pick = (term == 2'd0) ? '{A_SU,  B_SU}  : '{A_SUU, B_N};
-      U_C12:   pick = (term == 2'd0) ? '{A_SUU, B_SV}  : '{A_SUV, B_SU};
-      U_C22:   pick = (term == 2'd0) ? '{A_SUV, B_SUV} : '{A_SUU, B_SVV};
+      U_C00:   pick = (term == 2'd0) ? {A_SV,  B_SV}  : {A_SVV, B_N};
+      U_C01:   pick = (term == 2'd0) ? {A_SUV, B_N}   : {A_SV,  B_SU};
+      U_C02:   pick = (term == 2'd0) ? {A_SVV, B_SU}  : {A_SUV, B_SV};
+      U_C11:   pick = (term == 2'd0) ? {A_SU,  B_SU}  : {A_SUU, B_N};
+      U_C12:   pick = (term == 2'd0) ? {A_SUU, B_SV}  : {A_SUV, B_SU};
+      U_C22:   pick = (term == 2'd0) ? {A_SUV, B_SUV} : {A_SUU, B_SVV};
       U_DET: begin
         case (term)
           2'd0:    pick = '{A_C02, B_SU};
@@ -149,7 +149,7 @@ module rse_solve (
           default: pick = '{A_C22, B_N};
         endcase
       end
-      U_WB:    pick = (term == 2'd0) ? '{A_WBU, B_U} : '{A_WBV, B_V};
+      U_WB:    pick = (term == 2'd0) ? {A_WBU, B_U} : {A_WBV, B_V};
       default: begin
         case (term)
           2'd0:    pick = '{column_u, y_side ? B_SUY : B_SUX};

@@ -23,14 +23,16 @@ module rse_warp_gather (
 
   for (genvar r = 0; r < 2; r++) begin : g_row
     for (genvar c = 0; c < 2; c++) begin : g_column
+      localparam int BANK = 2 * r + c;
+
       rse_bank_ram u_bank (
         .clk     (clk),
         .wr_en   (write_row[r]),
         .wr_addr (write_address),
         .wr_data (c == 0 ? write_even : write_odd),
         .rd_en   (read_enable),
-        .rd_addr (w1_address[2*r+c]),
-        .rd_data (read_data[2*r+c])
+        .rd_addr (w1_address[BANK]),
+        .rd_data (read_data[BANK])
       );
     end
   end

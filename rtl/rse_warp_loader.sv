@@ -413,7 +413,7 @@ module rse_warp_loader (
 
     rse_clock_gate u_start_gate (
       .clk         (clk),
-      .enable      (step_valid && step_half == i),
+      .enable      (step_valid && step_half == 1'(i)),
       .test_enable (scan_en),
       .gclk        (gclk_start[i])
     );
