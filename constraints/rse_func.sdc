@@ -58,6 +58,8 @@ if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # The flow never sees the enables switch at speed, so their 120 MHz paths are left untimed here.
-  set_false_path -from [get_ports {scan_en test_mode}]
+  # The enables switch only for scan shift at 25 MHz, about five core periods, so the flow gives
+  # their paths five cycles. Their endpoints stay constrained and their hold is still repaired.
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
 }
