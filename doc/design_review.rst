@@ -52,19 +52,20 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
      - serious
      - Ranks re-cut from synthesis delays into eight ranks W1 to W8. ``scripts/stage_balance.tcl``
        reports every rank.
-     - Stage balance at synthesis: spread 0.61 ns (run 01). The routed figure is in the run
-       record of the routed run.
+     - Stage balance: 0.609 ns at synthesis, 1.204 ns at placement (run 01), 0.855 ns after the
+       tree (run 02). Not yet read on a routed block.
    * - R6
      - A 7.5 ns rank fails once derate, uncertainty and scan setup are added.
      - moderate
      - Ranks sized below 6.2 ns at synthesis, which leaves room for routing.
-     - Placed slow-corner timing (run 01), routed timing (run 02).
+     - Placed slow-corner timing (run 01), timing after the tree and at global route (run 02).
+       Not yet read on a routed block.
    * - R7
      - The bank cluster is 609.5 um tall against an H/2 of 607 to 618 um, with no room for halos.
      - serious
      - Channel derived from H/2 in the floorplan script, 10 um halos.
      - ``scripts/check_floorplan.tcl``: H/2 is 725.76 um and the channel 263.54 um (run 01), and
-       global-route overflow.
+       global-route overflow 0 (run 02).
    * - R8
      - Rank gates enabled by ``~hold & valid`` take a pixel twice after a bubble, and with the
        rank's own valid as enable the empty pipeline never starts.
@@ -88,7 +89,8 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
        0.2 ns at fast.
      - moderate
      - Lead of about 1.0 ns at slow, hold buffers budgeted on the bank inputs, both corners read.
-     - CTS stage report of the routed run (run 02).
+     - Tree report of run 02: lead 0.949 to 1.056 ns at slow and 0.709 to 0.738 ns at fast, hold
+       met at both corners after the tree. Not yet read on a routed block.
    * - R12
      - SLOTS from 6 to 12 moves the count by -2,200 to +4,400, not by about 3,000 each way.
      - minor

@@ -28,3 +28,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - not routed
      - 0.96
      - ``01_first_placement.rst``
+   * - 02
+     - global route
+     - -0.033 after the tree, -1.204 at global route before its repair
+     - -0.03 after the tree, -203.68 at global route
+     - +0.058 slow, +0.049 fast after the tree
+     - 0
+     - not routed
+     - not read
+     - ``02_clock_tree_global_route.rst``

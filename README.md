@@ -11,7 +11,8 @@ frame-store memory controller.
 ![Placed block, run 01](runs/img/run01_place.png)
 
 The block is **not signed off**. The RTL, bench, model, constraints and the flow through placement
-are complete and checked. Routing, the GDS and a whole sign-off run are still open.
+are complete and checked, and the clock tree and global route have run on the real design.
+Detailed routing, the GDS and a whole sign-off run are still open.
 
 ## Targets and results
 
@@ -26,8 +27,10 @@ are complete and checked. Routing, the GDS and a whole sign-off run are still op
 | Coverage 90% of lines and branches | 100% and 100% | `signoff --only coverage`, 1633f8b |
 | Core clock 120 MHz at the slow corner | placed WNS -0.103 ns, TNS -0.17 ns (ideal clocks) | run 01, d492527 with the constraints of e4fd62a |
 | Scan shift 25 MHz | placed WNS +5.258 ns | run 01 |
-| Setup and hold at slow and fast, extracted, 5% OCV | not yet measured (no routed database) | open |
-| Stage balance within 1.2 ns after routing | 0.609 ns at synthesis, 1.204 ns at placement | run 01 |
+| Setup and hold after the clock tree (placement parasitics) | slow: setup -0.033 ns, hold +0.058 ns; fast: setup +2.974 ns, hold +0.049 ns | run 02, e4fd62a |
+| Setup and hold at slow and fast, extracted, 5% OCV | not yet measured (no detailed route); -1.204 ns at global route before its repair | run 02, open |
+| Global route without overflow | 0 overflow, Metal2 55.5% used | run 02 |
+| Stage balance within 1.2 ns after routing | 0.609 ns at synthesis, 1.204 ns at placement, 0.855 ns after the tree; not routed yet | runs 01, 02 |
 | Register fanout in the pipeline at most 24 | 21 at synthesis, 22 at placement | run 01 |
 | Outline 2:1 with the north-east quarter notched, 53% start | 2,903.04 x 1,451.52 um die, L core 3.062 mm2, 52.68% | run 01 |
 | Layers Metal1 to TopMetal1, nothing on TopMetal2 | held by `scripts/check_floorplan.tcl` | run 01 |
@@ -43,8 +46,16 @@ from synthesis through scan stitching and detailed placement.
 
 Open:
 
-- Clock tree, routing, fill and GDS of the real design. The scripts exist (`flow/backend.mk`) and
-  ran on a smaller netlist, but no routed run of this design has finished yet.
+- Detailed routing, fill and GDS of the real design. The scripts exist (`flow/backend.mk`) and
+  ran to GDS on a smaller netlist. On this design the clock tree and global route ran (run 02),
+  and the timing repair at global route had not finished when the run was stopped.
+- The clock skew after the tree is 0.88 ns at the slow corner, which costs setup margin and
+  hold buffers.
+- Run 02 left the scan enable net unbuffered, because its constraints held the test controls
+  in the flow too. The constraints were corrected after it, and no run with the correction has
+  passed the clock tree yet.
+- The LEF abstract of `flow/views.tcl` obstructs the whole bounding rectangle, notch included,
+  so a chip tool reading only the LEF cannot place the memory controller in the notch.
 - A whole `signoff run signoff/rse.toml`, and with it timing at both corners with extracted
   parasitics, hold, electrical checks, equivalence, crossings, DRC, LVS, antennas, power and IR
   drop. These are listed in `signoff/pending`.
