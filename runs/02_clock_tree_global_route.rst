@@ -91,4 +91,16 @@ Timing with global-route parasitics, before the repair of that stage:
 Setup reads worse at global route than after the tree, as it usually does on this kit, and the
 repair of that stage was still running when the run was stopped.
 
+Project scripts
+---------------
+
+``scripts/scan_shift_sim.sh`` flushed a pattern through all nine chains of the netlist written from
+the tree's database: eight chains of 1,059 or 1,060 flip-flops in ``clk`` and one of 83 in
+``cfg_clk``, all passing, in 58 s (most of it the Verilator build). With the scan input of one
+flip-flop of chain 3 tied low in a copy of the netlist it failed as it should
+(``chain 3: FAIL, 1589 of 3080 bits wrong after 1060 registers``). ``scripts/xprop_sim.sh``, the
+four-state Icarus simulation of the RTL, printed ``XPROP PASS``, and failed on a copy of the RTL
+with the reset of ``tile_ready`` removed (``XPROP FAIL: 25 core cycles with an unknown control
+output``).
+
 Not reached: detailed route, antennas, DRC, fill, GDS, extraction and every sign-off check.
