@@ -47,7 +47,9 @@ The plan estimated 31,000 cells. The exact wide arithmetic of the clip test and 
 interpolation takes about 14,000 cells of the warp and stack unit, and the solve keeps a running
 and a held copy of its twelve sums. Each window slot costs about 1,300 cells, so even six slots
 leave the total far above the estimate, and ``SLOTS`` is set to 6 as the value nearest 31,000. The
-total stays under the limit of 62,000 cells. There are also 8,287 tie cells, nearly all on the
+total is 3.5% above the 62,000 cells that the limits file sets as the planned size and calls
+the ceiling. Sign-off's size check allows 1.5 times that figure, so it passes, but the count is
+listed as open. There are also 8,287 tie cells, nearly all on the
 reset pins of flip-flops that have no reset, since every flip-flop of the library has one.
 
 Synthesis timing with no wires, the nets buffered by gain: worst slack +0.846 ns, on the bank read

@@ -35,7 +35,7 @@ Detailed routing, the GDS and a whole sign-off run are still open.
 | Outline 2:1 with the north-east quarter notched, 53% start | 2,903.04 x 1,451.52 um die, L core 3.062 mm2, 52.68% | run 01 |
 | Layers Metal1 to TopMetal1, nothing on TopMetal2 | held by `scripts/check_floorplan.tcl` | run 01 |
 | Static IR drop 3% per rail | not yet measured | open |
-| Cell count (limit 62,000) | 64,141 logic cells at synthesis, within the size check's 1.5 times | run 01 |
+| Cell count (planned size 62,000, named the ceiling) | 64,141 logic cells at synthesis, 3.5% over; the size check allows 1.5 times | run 01 |
 
 ## What is closed and what is open
 
@@ -63,6 +63,7 @@ Open:
   after timing repair and routing.
 - The scripted ECO stage (`flow/eco.tcl`) crashed on a small routed test database and has not run
   on this design.
+- The cell count at synthesis, 64,141, is 3.5% over the planned 62,000.
 - The RTL is not frozen yet.
 
 The block is flat, so there is no flat-timing script across a hierarchy.
