@@ -33,7 +33,7 @@ fi
 endef
 
 .PHONY: synth floorplan scan pdn global_place place
-.PHONY: ci-flow ci-early ci-function ci-floorplan check-balance check-fanout clean
+.PHONY: ci-flow ci-early ci-function ci-floorplan check-balance check-fanout check-xprop check-scan clean
 .PHONY: signoff
 
 synth:
@@ -135,6 +135,13 @@ check-balance: synth
 
 check-fanout: synth
 	DB=$(DB) $(OPENROAD) scripts/fanout.tcl
+
+# Four-state reset check of the RTL, and scan flush of the final netlist
+check-xprop:
+	bash scripts/xprop_sim.sh rtl $(BUILD)/xprop
+
+check-scan: final
+	bash scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
 
 clean:
 	rm -rf $(BUILD)

@@ -77,7 +77,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Only `SIGNOFF PASS` from `signoff` counts 
 ## Building and testing
 
 The test command is `bash .ci/run`. It checks the model, runs
-`signoff run signoff/rse.toml --only lock,design,bench,mutants`, the flow through global placement
+`signoff run signoff/rse.toml --only lock,design,bench,mutants` and the four-state simulation, the flow through global placement
 (`make ci-flow`), the early sign-off on the placed database (`make ci-early`) and the floorplan
 check (`make ci-floorplan`), and ends with a line of passed and failed steps.
 
@@ -88,6 +88,12 @@ when the content of its inputs changes:
 make synth floorplan scan pdn global_place scan_stitch place   # through placement
 make cts global_route detail_route fill final gds views       # back end and hand-off views
 ```
+
+The project's own checks are make targets: `check-balance` and `check-fanout` (the
+warp-and-stack ranks and register fanout, on the netlist or with `DB=` on a database),
+`check-xprop` (four-state Icarus simulation of the RTL through reset), `check-scan` (a flush
+through every scan chain of the final netlist) and `ci-floorplan` (utilization of the L, keep-outs,
+pin sides, macro orientation, layers and scan flip-flops).
 
 `build/` holds every output and is not committed. The model's vectors are regenerated with
 `python3 model/gen_vectors.py`.
