@@ -62,4 +62,8 @@ if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
   # their paths five cycles. Their endpoints stay constrained and their hold is still repaired.
   set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+  # Into the cfg_clk flip-flops the enables would otherwise fall under the one-period crossing
+  # bound, so they get the same five core periods there.
+  set_max_delay [expr {5 * [get_property [get_clocks clk] period]}] -ignore_clock_latency \
+    -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
 }
