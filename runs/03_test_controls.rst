@@ -1,0 +1,49 @@
+Run 03: clock tree with the test controls switching in the flow
+===============================================================
+
+Built from commit 7679a32 at eight threads, from run 02's checkpoints. Synthesis gave the same
+netlist as before, so the floorplan was reused by its content hash, and global placement ran again
+because the constraints had changed. The run was stopped in the global route stage when the
+session's time for runs ended.
+
+Cause and fix
+-------------
+
+Run 02 held ``scan_en`` and ``test_mode`` at 0 by case analysis in the flow, so repair treated the
+scan enable as a constant and left its 8,500-pin net unbuffered. From commit fd9d535 only sign-off
+holds the test controls (the constraints test for ``SIGNOFF_MODE``). The flow keeps them switching
+and gives their paths five core cycles, the period of the 25 MHz shift clock (commit 7679a32). A
+false path had left 41 endpoints that only the enables reach unconstrained, and the flow's own
+check stopped global placement on it, which is why the five cycles are a multicycle.
+
+Results after the tree
+----------------------
+
+::
+
+    clock clk slow: 8478 registers, latency mean 3.291 min 2.912 max 3.892 ns, skew 0.980 ns
+    clock clk fast: 8478 registers, latency mean 1.739 min 1.586 max 2.064 ns, skew 0.478 ns
+    cts slow: worst setup slack -0.636 ns, worst hold slack 0.057 ns
+    cts fast: worst setup slack 1.706 ns, worst hold slack 0.049 ns
+
+The SRAM lead is 0.997 to 1.081 ns at the slow corner and 0.718 to 0.768 ns at the fast one. Hold
+repair inserted 1,989 buffers. No slew, capacitance or fanout violator was reported after the tree,
+so the scan enable tree is now buffered.
+
+The -0.636 ns were all on paths from ``scan_en`` into the ``cfg_clk`` flip-flops, which fell under
+the one-period bound of the clock crossings:
+
+::
+
+    max_delay/setup group path delay
+    u_cfg_port.cfg_rdata[11]$_DFF_PN0_/SCE (sg13g2_sdfrbpq_1)    7.98    8.78   -0.80 (VIOLATED)
+    max_delay/setup group clk
+    u_warp_stack.u_walker.w1_line_y[39]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)   11.31   11.31    0.00 (VIOLATED)
+
+Sign-off never sees these paths, because it holds the enables constant. Commit a29e3a7 gives them
+the same five core periods in the flow. Read again with that file on this run's tree database, the
+worst functional path is 0.00 ns (the walker's line accumulator), the worst recovery slack +2.62 ns
+and the crossings +4.12 ns. This figure comes from re-reading the database, not from a run of the
+flow with the new constraints.
+
+Not reached: the repair at global route, detailed route, and every sign-off check.
