@@ -10,6 +10,8 @@ frame-store memory controller.
 
 ![Placed block, run 01](runs/img/run01_place.png)
 
+The figures below come from the commits and runs named in the table. The records are in `runs/`.
+
 The block is **not signed off**. The RTL, bench, model, constraints and the flow through placement
 are complete and checked, and the clock tree and global route have run on the real design.
 Detailed routing, the GDS and a whole sign-off run are still open.
@@ -28,6 +30,7 @@ Detailed routing, the GDS and a whole sign-off run are still open.
 | Core clock 120 MHz at the slow corner | placed WNS -0.103 ns, TNS -0.17 ns (ideal clocks) | run 01, d492527 with the constraints of e4fd62a |
 | Scan shift 25 MHz | placed WNS +5.258 ns | run 01 |
 | Setup and hold after the clock tree (placement parasitics) | slow: setup -0.033 ns, hold +0.058 ns; fast: setup +2.974 ns, hold +0.049 ns | run 02, e4fd62a |
+| The same with the scan enable tree buffered | slow: setup 0.00 ns (functional paths, re-read with the constraints of a29e3a7), hold +0.057 ns; fast: hold +0.049 ns | run 03, 7679a32 |
 | Setup and hold at slow and fast, extracted, 5% OCV | not yet measured (no detailed route); -1.204 ns at global route before its repair | run 02, open |
 | Global route without overflow | 0 overflow, Metal2 55.5% used | run 02 |
 | Stage balance within 1.2 ns after routing | 0.609 ns at synthesis, 1.204 ns at placement, 0.855 ns after the tree; not routed yet | runs 01, 02 |
@@ -52,8 +55,7 @@ Open:
 - The clock skew after the tree is 0.88 ns at the slow corner, which costs setup margin and
   hold buffers.
 - Run 02 left the scan enable net unbuffered, because its constraints held the test controls
-  in the flow too. The constraints were corrected after it, and no run with the correction has
-  passed the clock tree yet.
+  in the flow too. Run 03 corrected this and buffered the tree, but was stopped at global route.
 - The LEF abstract of `flow/views.tcl` obstructs the whole bounding rectangle, notch included,
   so a chip tool reading only the LEF cannot place the memory controller in the notch.
 - A whole `signoff run signoff/rse.toml`, and with it timing at both corners with extracted
