@@ -55,8 +55,10 @@ The pixel stream is registered at the west edge. Each pixel is background-subtra
 every two slots. Row and column counters follow the frame and line marks as described in the
 interface.
 
-There are ``SLOTS`` window slots, set to 8 in ``rtl/rse_pkg.sv``. The requirements accept 6 to 12,
-and the value was chosen after the first synthesis (see the run records). A slot holds one star's
+There are ``SLOTS`` window slots, set to 6 in ``rtl/rse_pkg.sv``. The plan had 8 and the
+requirements accept 6 to 12. The first synthesis counted about 1,300 cells a slot and a total far
+above the planned 31,000 cells at any slot count, so the value nearest that estimate, 6, was chosen
+(run 01). A slot holds one star's
 16 by 16 window with origin ``(X0, Y0)``. For each pixel inside it, with ``lx = col - X0`` and
 ``ly = row - Y0``, the slot adds
 
@@ -92,8 +94,8 @@ the divider or on line blanking.
   with every slot free. It runs when ``CENT_EN`` is set and after the solve's write-back, so the
   first frame after enabling the unit measures its top stars too.
 
-Counting a slot whose window ends on row R as free for row R+1 lets eight slots serve eight windows
-on rows 0 to 15 and eight more on rows 16 to 31. The scan reads 64 entries plus the SRAM latency,
+Counting a slot whose window ends on row R as free for row R+1 lets six slots serve six windows on
+rows 0 to 15 and six more on rows 16 to 31. The scan reads 64 entries plus the SRAM latency,
 so a line period of at least 80 cycles is needed.
 
 Solve unit
