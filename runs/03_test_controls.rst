@@ -3,8 +3,8 @@ Run 03: clock tree with the test controls switching in the flow
 
 Built from commit 7679a32 at eight threads, from run 02's checkpoints. Synthesis gave the same
 netlist as before, so the floorplan was reused by its content hash, and global placement ran again
-because the constraints had changed. The run was stopped in the global route stage when the
-session's time for runs ended.
+because the constraints had changed. The run went through global route and its repair. Detailed
+routing was started after it and had not finished when the session's time for runs ended.
 
 Cause and fix
 -------------
@@ -46,4 +46,21 @@ worst functional path is 0.00 ns (the walker's line accumulator), the worst reco
 and the crossings +4.12 ns. This figure comes from re-reading the database, not from a run of the
 flow with the new constraints.
 
-Not reached: the repair at global route, detailed route, and every sign-off check.
+Global route
+------------
+
+No overflow. Metal2 is 55.8% used, Metal3 49.3%, Metal4 18.3% and Metal5 9.6%.
+
+::
+
+    global route before repair slow: worst setup slack -1.281 ns, worst hold slack -0.801 ns
+    global route before repair fast: worst setup slack 1.883 ns, worst hold slack -0.681 ns
+    global route slow: worst setup slack -0.738 ns, worst hold slack 0.009 ns
+    global route fast: worst setup slack 1.998 ns, worst hold slack -0.029 ns
+
+After the repair the total negative setup slack at the slow corner is -60.02 ns, and the worst
+paths are still those of the scan enable into the ``cfg_clk`` flip-flops, which this run's
+constraints did not yet relax. Hold at the fast corner misses by 29 ps on a few endpoints
+(total -0.08 ns).
+
+Not reached: detailed route, antennas, fill, GDS, and every sign-off check.

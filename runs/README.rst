@@ -38,11 +38,11 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - not read
      - ``02_clock_tree_global_route.rst``
    * - 03
-     - clock tree
-     - -0.636 after the tree (scan enable into cfg_clk); 0.00 re-read with the next constraints
-     - -58.96 after the tree
-     - +0.057 slow, +0.049 fast after the tree
-     - not reached
+     - global route
+     - -0.636 after the tree, 0.00 re-read with the next constraints; -0.738 at global route
+     - -58.96 after the tree, -60.02 at global route
+     - +0.009 slow, -0.029 fast at global route
+     - 0
      - not routed
      - not read
      - ``03_test_controls.rst``

@@ -32,7 +32,7 @@ Detailed routing, the GDS and a whole sign-off run are still open.
 | Setup and hold after the clock tree (placement parasitics) | slow: setup -0.033 ns, hold +0.058 ns; fast: setup +2.974 ns, hold +0.049 ns | run 02, e4fd62a |
 | The same with the scan enable tree buffered | slow: setup 0.00 ns (functional paths, re-read with the constraints of a29e3a7), hold +0.057 ns; fast: hold +0.049 ns | run 03, 7679a32 |
 | Setup and hold at slow and fast, extracted, 5% OCV | not yet measured (no detailed route); -1.204 ns at global route before its repair | run 02, open |
-| Global route without overflow | 0 overflow, Metal2 55.5% used | run 02 |
+| Global route without overflow | 0 overflow, Metal2 55.8% used; setup -0.738 ns slow (scan enable paths), hold -0.029 ns fast | run 03 |
 | Stage balance within 1.2 ns after routing | 0.609 ns at synthesis, 1.204 ns at placement, 0.855 ns after the tree; not routed yet | runs 01, 02 |
 | Register fanout in the pipeline at most 24 | 21 at synthesis, 22 at placement | run 01 |
 | Outline 2:1 with the north-east quarter notched, 53% start | 2,903.04 x 1,451.52 um die, L core 3.062 mm2, 52.68% | run 01 |
@@ -51,7 +51,7 @@ Open:
 
 - Detailed routing, fill and GDS of the real design. The scripts exist (`flow/backend.mk`) and
   ran to GDS on a smaller netlist. On this design the clock tree and global route ran (run 02),
-  and the timing repair at global route had not finished when the run was stopped.
+  and run 03 repeated them with the scan enable tree buffered. Detailed routing has not finished.
 - The clock skew after the tree is 0.88 ns at the slow corner, which costs setup margin and
   hold buffers.
 - Run 02 left the scan enable net unbuffered, because its constraints held the test controls
