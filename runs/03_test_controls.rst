@@ -3,8 +3,8 @@ Run 03: clock tree with the test controls switching in the flow
 
 Built from commit 7679a32 at eight threads, from run 02's checkpoints. Synthesis gave the same
 netlist as before, so the floorplan was reused by its content hash, and global placement ran again
-because the constraints had changed. The run went through global route and its repair. Detailed
-routing was started after it and had not finished when the session's time for runs ended.
+because the constraints had changed. The run went through global route, its repair and
+detailed routing. Fill, GDS and sign-off were not reached.
 
 Cause and fix
 -------------
@@ -63,4 +63,24 @@ paths are still those of the scan enable into the ``cfg_clk`` flip-flops, which 
 constraints did not yet relax. Hold at the fast corner misses by 29 ps on a few endpoints
 (total -0.08 ns).
 
-Not reached: detailed route, antennas, fill, GDS, and every sign-off check.
+Detailed route
+--------------
+
+The router converged in about 25 minutes: 2,113 violations in the first pass, 8 after the fifth,
+and none after the sixth and the optimization passes. The antenna check found no net or pin
+violation. No signal wire is on TopMetal1 or TopMetal2.
+
+The script then extracted both corners with the kit's rules and timed the routed database:
+
+::
+
+    detail route slow: worst setup slack -11.871 ns, worst hold slack -0.193 ns
+    detail route fast: worst setup slack 1.095 ns, worst hold slack -0.083 ns
+    tns max -8241.31
+    tns min -1.50
+
+A drop from -0.738 ns at global route to -11.871 ns after extraction is far beyond what routing
+adds to a path of this design, so it points to the extraction or to a few nets rather than to the
+logic. The paths have not been read yet, and this is the first thing to diagnose in the next run.
+
+Not reached: the ECO stage, fill, GDS and every sign-off check.

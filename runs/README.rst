@@ -38,11 +38,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - not read
      - ``02_clock_tree_global_route.rst``
    * - 03
-     - global route
-     - -0.636 after the tree, 0.00 re-read with the next constraints; -0.738 at global route
-     - -58.96 after the tree, -60.02 at global route
-     - +0.009 slow, -0.029 fast at global route
+     - detailed route
+     - -0.636 after the tree, 0.00 re-read with the next constraints; -0.738 at global route;
+       -11.871 extracted after routing (not diagnosed)
+     - -58.96 after the tree, -60.02 at global route, -8,241 after routing
+     - -0.193 slow, -0.083 fast after routing
      - 0
-     - not routed
+     - 0 router violations, 0 antenna
      - not read
      - ``03_test_controls.rst``

@@ -13,8 +13,8 @@ frame-store memory controller.
 The figures below come from the commits and runs named in the table. The records are in `runs/`.
 
 The block is **not signed off**. The RTL, bench, model, constraints and the flow through placement
-are complete and checked, and the clock tree and global route have run on the real design.
-Detailed routing, the GDS and a whole sign-off run are still open.
+are complete and checked, and the design has been routed once without router violations. Routed
+timing, the GDS and a whole sign-off run are still open.
 
 ## Targets and results
 
@@ -31,7 +31,8 @@ Detailed routing, the GDS and a whole sign-off run are still open.
 | Scan shift 25 MHz | placed WNS +5.258 ns | run 01 |
 | Setup and hold after the clock tree (placement parasitics) | slow: setup -0.033 ns, hold +0.058 ns; fast: setup +2.974 ns, hold +0.049 ns | run 02, e4fd62a |
 | The same with the scan enable tree buffered | slow: setup 0.00 ns (functional paths, re-read with the constraints of a29e3a7), hold +0.057 ns; fast: hold +0.049 ns | run 03, 7679a32 |
-| Setup and hold at slow and fast, extracted, 5% OCV | not yet measured (no detailed route); -1.204 ns at global route before its repair | run 02, open |
+| Setup and hold at slow and fast, extracted, 5% OCV | routed and extracted by the flow: slow setup -11.871 ns, hold -0.193 ns; fast setup +1.095 ns, hold -0.083 ns (not diagnosed, not sign-off) | run 03, open |
+| Detailed route without violations | 0 router violations, 0 antenna violations | run 03 |
 | Global route without overflow | 0 overflow, Metal2 55.8% used; setup -0.738 ns slow (scan enable paths), hold -0.029 ns fast | run 03 |
 | Stage balance within 1.2 ns after routing | 0.609 ns at synthesis, 1.204 ns at placement, 0.855 ns after the tree; not routed yet | runs 01, 02 |
 | Register fanout in the pipeline at most 24 | 21 at synthesis, 22 at placement | run 01 |
@@ -49,9 +50,9 @@ from synthesis through scan stitching and detailed placement.
 
 Open:
 
-- Detailed routing, fill and GDS of the real design. The scripts exist (`flow/backend.mk`) and
-  ran to GDS on a smaller netlist. On this design the clock tree and global route ran (run 02),
-  and run 03 repeated them with the scan enable tree buffered. Detailed routing has not finished.
+- Routed timing. Run 03 routed the design with no router or antenna violation, but its extracted
+  slow-corner setup slack is -11.871 ns against -0.738 ns at global route, which has not been
+  diagnosed yet. Fill, GDS and views of the real design have not been built.
 - The clock skew after the tree is 0.88 ns at the slow corner, which costs setup margin and
   hold buffers.
 - Run 02 left the scan enable net unbuffered, because its constraints held the test controls
