@@ -15,12 +15,12 @@ global_route: cts
 	@$(call run_stage,global_route,$(call stage_inputs,global_route,flow/reports.tcl $(BUILD)/cts.odb),$(BUILD)/global_route.odb,$(BACKEND_OPENROAD) flow/global_route.tcl)
 
 detail_route: global_route
-	@$(call run_stage,detail_route,$(call stage_inputs,detail_route,flow/reports.tcl $(BUILD)/global_route.odb),$(BUILD)/detail_route.odb,$(BACKEND_OPENROAD) flow/detail_route.tcl)
+	@$(call run_stage,detail_route,$(call stage_inputs,detail_route,flow/reports.tcl flow/extract.tcl $(BUILD)/global_route.odb),$(BUILD)/detail_route.odb,$(BACKEND_OPENROAD) flow/detail_route.tcl)
 
 route: detail_route
 
 eco: detail_route
-	@$(call run_stage,eco,$(call stage_inputs,eco,flow/reports.tcl $(BUILD)/detail_route.odb),$(BUILD)/eco.odb,$(BACKEND_OPENROAD) flow/eco.tcl)
+	@$(call run_stage,eco,$(call stage_inputs,eco,flow/reports.tcl flow/extract.tcl $(BUILD)/detail_route.odb),$(BUILD)/eco.odb,$(BACKEND_OPENROAD) flow/eco.tcl)
 
 fill: eco
 	@$(call run_stage,fill,$(call stage_inputs,fill,$(BUILD)/eco.odb),$(BUILD)/fill.odb,$(BACKEND_OPENROAD) flow/fill.tcl)
@@ -33,4 +33,4 @@ gds: final
 
 # The Liberty views are written one corner a session.
 views: final
-	@$(call run_stage,views,$(call stage_inputs,views,$(BUILD)/final.odb),$(BUILD)/views/rse.lef,for view in slow typical fast abstract; do VIEW=$$view $(BACKEND_OPENROAD) flow/views.tcl; done)
+	@$(call run_stage,views,$(call stage_inputs,views,flow/extract.tcl $(BUILD)/final.odb),$(BUILD)/views/rse.lef,for view in slow typical fast abstract; do VIEW=$$view $(BACKEND_OPENROAD) flow/views.tcl; done)

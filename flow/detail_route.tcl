@@ -1,6 +1,7 @@
 # Detailed routing and routed timing
 source flow/common.tcl
 source flow/reports.tcl
+source flow/extract.tcl
 read_libraries
 read_db $build_dir/global_route.odb
 set_wire_parasitics
@@ -40,14 +41,9 @@ write_db $build_dir/detail_route.odb
 
 # Routed timing
 # Extraction runs after the database is written, because it drops the router's patches. Each
-# corner gets its own rules, as sign-off does.
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rules(slow) $rules_dir/ihp-sg13g2.max.magic.rules
-set rules(fast) $rules_dir/ihp-sg13g2.min.magic.rules
+# corner is extracted on its own (flow/extract.tcl).
 foreach corner $corners {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules($corner)
-  write_spef $build_dir/detail_route_$corner.spef
+  extract_corner $corner $build_dir/detail_route_$corner.spef
   read_spef -corner $corner $build_dir/detail_route_$corner.spef
 }
 report_clock_arrival clk

@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 source flow/common.tcl
 source flow/reports.tcl
+source flow/extract.tcl
 read_libraries
 read_db $build_dir/detail_route.odb
 set_wire_parasitics
@@ -8,18 +9,23 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
 
-# Global routes afresh
-# The stored routes no longer match every net once antenna diodes and detailed routing have
-# changed it, and the repair stops on such a net (RSZ-0074), so we route globally again.
+# Incremental global routing
+# The global router follows every edit of the database once it is loaded, and crashed on the
+# repair's first resize (signal 11 in addDirtyNet, run 04) unless its incremental mode was started
+# first. It starts from the routes stored with the database.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 100
+if {![grt::have_routes]} {
+  error "detail_route.odb holds no global routes"
+}
 global_route -start_incremental
 
-# Extracted parasitics for every net that the repair leaves alone
-estimate_parasitics -global_routing
+# Parasitics
+# Every net keeps the detailed route stage's extracted parasitics; a net that the repair changes
+# is estimated from placement.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build_dir/detail_route_$corner.spef
 }
@@ -44,7 +50,7 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
 
-repair_timing -setup_margin 0.0 -hold_margin 0.02 -repair_tns 100 -verbose
+repair_timing -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -83,6 +89,8 @@ dict for {name net} $touched {
   }
 }
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+# Guides for the nets to route again
 global_route -end_incremental
 
 set route_arguments [list -output_drc $build_dir/eco_drc.rpt -verbose 1]
@@ -100,13 +108,8 @@ global_connect
 write_db $build_dir/eco.odb
 
 # Routed timing after the ECO
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rules(slow) $rules_dir/ihp-sg13g2.max.magic.rules
-set rules(fast) $rules_dir/ihp-sg13g2.min.magic.rules
 foreach corner $corners {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules($corner)
-  write_spef $build_dir/eco_$corner.spef
+  extract_corner $corner $build_dir/eco_$corner.spef
   read_spef -corner $corner $build_dir/eco_$corner.spef
 }
 report_clock_arrival clk
