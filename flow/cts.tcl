@@ -35,6 +35,164 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Ungated registers against gated ones
+# The tree builder treats each clock gate as a macro and pads the branch of the ungated registers
+# with a chain of delay buffers to match the gated subtrees, by its own delay model. Timed, that
+# chain came out 0.77 ns too long at the slow corner once routed and extracted (run 04). Buffers of
+# the chain are taken out, nearest the root first, until the ungated registers' mean arrival
+# meets the gated ones'.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return $driver
+    }
+  }
+  return NULL
+}
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+# Registers by the first cell above them in the tree that is not a buffer: a gate, or the port
+set gated_of_net [dict create]
+proc register_is_gated {iterm} {
+  set trail {}
+  set gated 0
+  while {1} {
+    set net [$iterm getNet]
+    if {[dict exists $::gated_of_net [$net getName]]} {
+      set gated [dict get $::gated_of_net [$net getName]]
+      break
+    }
+    lappend trail [$net getName]
+    set driver [clock_driver $iterm]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set gated 1
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+  foreach name $trail {
+    dict set ::gated_of_net $name $gated
+  }
+  return $gated
+}
+proc register_arrivals {} {
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [get_full_name $pin] [dict get $corners slow]
+  }
+  return $arrivals
+}
+set register_clock_pins {}
+foreach name [dict keys [register_arrivals]] {
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "cts: no instance $inst_name"
+  }
+  lappend register_clock_pins [list $name [$inst findITerm $pin_name]]
+}
+set ungated_pins {}
+set gated_pins {}
+foreach pair $register_clock_pins {
+  lassign $pair name iterm
+  if {[register_is_gated $iterm]} {
+    lappend gated_pins $name
+  } else {
+    lappend ungated_pins $name
+  }
+}
+puts "cts: [llength $ungated_pins] ungated and [llength $gated_pins] gated registers"
+
+# The chain: buffers that drive one load each, from the ungated branch's point of separation down
+set chain {}
+set iterm [lindex [lsearch -exact -inline -index 0 $register_clock_pins [lindex $ungated_pins 0]] 1]
+set path {}
+while {[set driver [clock_driver $iterm]] ne "NULL"} {
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    break
+  }
+  lappend path $inst
+  set iterm [$inst findITerm A]
+}
+# The path runs from the register up to the root; the chain is the run of single-load buffers just
+# below the highest buffer whose net also feeds a gated branch.
+set separated 0
+foreach inst [lreverse $path] {
+  set output [[$inst findITerm X] getNet]
+  if {!$separated} {
+    set input [[$inst findITerm A] getNet]
+    set feeds_gate 0
+    foreach load [$input getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst} {
+        set feeds_gate 1
+      }
+    }
+    if {!$feeds_gate} {
+      continue
+    }
+    set separated 1
+  }
+  if {[load_count $output] != 1} {
+    break
+  }
+  lappend chain $inst
+}
+puts "cts: [llength $chain] single-load buffers head the ungated branch: [lmap inst $chain {$inst getName}]"
+
+# Each timing update of the whole tree takes minutes, so the number of buffers to take out is set
+# from one reading: the lateness over the chain's mean delay per buffer, rounded down. Wires
+# estimated from placement read the ungated branch 0.5 ns earlier against the gated ones than the
+# routed and extracted tree does (run 04: 0.28 ns here, 0.77 ns extracted), so the target is the
+# ungated registers 0.5 ns early by this estimate.
+set routed_offset -0.5e-9
+estimate_parasitics -placement
+proc group_difference {} {
+  set arrivals [register_arrivals]
+  foreach group {ungated gated} {
+    set sum 0.0
+    foreach name [set ::${group}_pins] {
+      set sum [expr {$sum + [dict get $arrivals $name]}]
+    }
+    set mean($group) [expr {$sum / [llength [set ::${group}_pins]]}]
+  }
+  return [expr {$mean(ungated) - $mean(gated)}]
+}
+set difference [group_difference]
+set chain_delay [expr {[pin_arrival "[[lindex $chain end] getName]/X" clk slow] -
+  [pin_arrival "[[lindex $chain 0] getName]/A" clk slow]}]
+set buffer_delay [expr {$chain_delay / [llength $chain]}]
+set removed [expr {min([llength $chain], max(0, int(floor(($difference - $routed_offset) / $buffer_delay))))}]
+puts [format "cts: ungated registers later than gated ones by %.3f ns (slow); the chain's buffers take %.3f ns each; %d taken out" \
+  [expr {$difference * 1e9}] [expr {$buffer_delay * 1e9}] $removed]
+foreach inst [lrange $chain 0 [expr {$removed - 1}]] {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
+puts [format "cts: ungated registers later than gated ones by %.3f ns (slow) after the chain was shortened" \
+  [expr {[group_difference] * 1e9}]]
+
 # Early SRAM branch
 # Each SRAM gets a buffer chain from the port, first along the west side to the height of its
 # clock pins and then across to them, with a buffer every 200 um. The last buffer sits just
