@@ -114,11 +114,12 @@ cover the notch itself (``W/2``, ``H/2`` to ``W``, ``H``) on every layer from Me
 No cell, wire or strap of the block lies in the notch. The final DEF leaves the obstructions out,
 because the GDS would otherwise carry them as shapes, so the notch is empty in the layout.
 
-The abstract is written with every occupied layer covered. Its obstructions on Metal1 to TopMetal1
-span the whole bounding rectangle, the notch included, and only TopMetal2 is left open. A chip
-tool that reads only the abstract therefore sees the notch as part of ``rse``. The memory
-controller placed in the notch overlaps the abstract, and the chip flow must accept that overlap
-for the notch, which the layout leaves empty. Elsewhere chip signals can cross the block only on
+The abstract is written with every occupied layer covered outside the notch. Its obstructions on
+Metal1 to TopMetal1 cover the L: one rectangle south of ``H/2`` across the full width and one north
+of it west of ``W/2``, on each layer; the notch is left open on every layer, and so is TopMetal2.
+The abstract's size is still the bounding rectangle ``W`` by ``H``, so a chip tool that checks
+macro overlaps by the size alone sees the memory controller in the notch as overlapping ``rse``,
+and must check by obstructions instead. Elsewhere chip signals can cross the block only on
 TopMetal2, between the straps of the chip grid.
 
 Pins
@@ -202,9 +203,15 @@ IR drop
 ~~~~~~~
 
 The block is closed to a static drop of at most 3% of the supply on each rail. The sign-off check
-feeds each net at its TopMetal1 straps and draws the power of the testbench's workload run. Drops
-add across the hierarchy, so the 3% is the block's share of the chip's budget. The chip grid, from
-the chip's supply down to the straps of ``rse``, takes the rest of that budget.
+draws the power of the testbench's workload run and feeds each net at points where the chip grid
+is taken to reach it: the chip's TopMetal2 straps are assumed to run east to west with one ``VDD``
+and one ``VSS`` strap in every 180 um, the ``VDD`` straps at ``y = 45 + 180k`` um and the ``VSS``
+straps at ``y = 135 + 180k`` um in the block's coordinates, and each crossing with a TopMetal1
+strap of the same net is a feed point. ``scripts/power_sources.tcl`` writes these points from the
+power grid into ``signoff/rse.toml``. A chip grid at least this dense, at these heights or with
+more crossings, gives the block's own drop or less. Drops add across the hierarchy, so the 3% is
+the block's share of the chip's budget. The chip grid, from the chip's supply down to the straps
+of ``rse``, takes the rest of that budget.
 
 Clocks
 ------

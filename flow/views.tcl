@@ -1,8 +1,77 @@
 # Hand-off views: Liberty and SPEF of one corner a session, or the abstract, netlist and SDC
 source flow/common.tcl
+source flow/extract.tcl
 set views $build_dir/views
 file mkdir $views
 set view $::env(VIEW)
+
+# The notch
+# The floorplan obstructs the notch on every routing layer; their common rectangle is the notch, in
+# microns.
+proc notch_rectangle {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength [lsort -unique $boxes]] != 1} {
+    error "views: expected one notch rectangle among the obstructions, found [llength [lsort -unique $boxes]]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [lmap value [lindex $boxes 0] {expr {double($value) / $dbu}}]
+}
+
+# The abstract's obstructions without the notch
+# write_abstract_lef -bloat_occupied_layers obstructs each used layer over the whole bounding
+# rectangle, notch included, which would keep the chip's own cells and wires out of the notch.
+# Each obstruction rectangle is cut into the parts that lie outside the notch.
+proc cut_notch_from_abstract {path notch} {
+  lassign $notch nx0 ny0 nx1 ny1
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set out {}
+  set in_obs 0
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+    if {!$in_obs || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+      lappend out $line
+      continue
+    }
+    # Parts of the rectangle below, above, left of and right of the notch
+    set parts {}
+    if {$y0 < $ny0} { lappend parts [list $x0 $y0 $x1 [expr {min($y1, $ny0)}]] }
+    if {$y1 > $ny1} { lappend parts [list $x0 [expr {max($y0, $ny1)}] $x1 $y1] }
+    set ya [expr {max($y0, $ny0)}]
+    set yb [expr {min($y1, $ny1)}]
+    if {$ya < $yb} {
+      if {$x0 < $nx0} { lappend parts [list $x0 $ya [expr {min($x1, $nx0)}] $yb] }
+      if {$x1 > $nx1} { lappend parts [list [expr {max($x0, $nx1)}] $ya $x1 $yb] }
+    }
+    if {[llength $parts] != 1 || [lindex $parts 0] ne [list $x0 $y0 $x1 $y1]} {
+      incr cut
+    }
+    foreach part $parts {
+      lassign $part a b c d
+      if {$a < $c && $b < $d} {
+        lappend out [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $a $b $c $d]
+      }
+    }
+  }
+  if {$cut == 0} {
+    error "views: no obstruction of $path crossed the notch, so the abstract was not cut"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "views: $cut obstruction rectangles cut back from the notch"
+}
 
 if {$view eq "abstract"} {
   read_libraries
@@ -11,6 +80,7 @@ if {$view eq "abstract"} {
   read_sdc $sdc_func
   write_sdc -no_timestamp $views/rse_func.sdc
   write_abstract_lef -bloat_occupied_layers $views/rse.lef
+  cut_notch_from_abstract $views/rse.lef [notch_rectangle]
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -33,14 +103,8 @@ foreach file [corner_libraries $view] {
 }
 read_db $build_dir/final.odb
 
-# Parasitics by the corner's own extraction rules
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rules(slow) $rules_dir/ihp-sg13g2.max.magic.rules
-set rules(typical) $rules_dir/ihp-sg13g2.nom.magic.rules
-set rules(fast) $rules_dir/ihp-sg13g2.min.magic.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules($view)
-write_spef $views/rse_$view.spef
+# Parasitics of the corner
+extract_corner $view $views/rse_$view.spef
 read_spef $views/rse_$view.spef
 
 # Timing model
