@@ -34,6 +34,7 @@ endef
 
 .PHONY: synth floorplan scan pdn global_place place
 .PHONY: ci-flow ci-early ci-function ci-floorplan check-balance check-fanout check-xprop check-scan clean
+.PHONY: check-routed-floorplan check-routed-balance check-routed-fanout check-clocks
 .PHONY: signoff
 
 synth:
@@ -54,8 +55,21 @@ global_place: pdn
 place: scan_stitch
 	@$(call run_stage,detail_place,$(call stage_inputs,detail_place,$(BUILD)/scan_stitch.odb),$(BUILD)/place.odb,$(OPENROAD) flow/detail_place.tcl)
 
-signoff:
-	@echo "$@: this stage has no script yet" >&2; exit 1
+# Whole sign-off: the flow to GDS and views (a stage runs only where its inputs changed), every
+# check of the signoff command in both modes at every corner, then the project's own scripts on
+# the routed block. Every part runs, and the target fails if any part failed. SIGNOFF_ARGS passes
+# more flags, such as --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_SCRIPTS := check-xprop check-scan check-routed-floorplan check-routed-balance check-routed-fanout check-clocks
+
+signoff: gds views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/rse $(SIGNOFF_ARGS) || failed="signoff"; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
+	done; \
+	if [[ -n "$$failed" ]]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "signoff: the command and every script passed"
 
 # Flow checks for CI
 # The placed database is read again with the functional constraints, and every finding is printed
@@ -124,7 +138,7 @@ ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -142,6 +156,20 @@ check-xprop:
 
 check-scan: final
 	bash scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
+
+# The same targets on the routed block
+check-routed-floorplan: final
+	DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-routed-balance: views
+	DB=$(BUILD)/final.odb SPEF=$(BUILD)/views/rse_slow.spef $(OPENROAD) scripts/stage_balance.tcl
+
+check-routed-fanout: final
+	DB=$(BUILD)/final.odb $(OPENROAD) scripts/fanout.tcl
+
+# Clock skew, insertion delay and the SRAM clocks' lead, extracted, at both corners
+check-clocks: views
+	$(OPENROAD) scripts/clock_tree.tcl
 
 clean:
 	rm -rf $(BUILD)

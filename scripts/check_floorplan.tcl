@@ -1,6 +1,6 @@
-# Floorplan and scan targets on the placed block
+# Floorplan and scan targets on the placed block, or on the database given as DB
 source flow/common.tcl
-read_db $build_dir/place.odb
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/place.odb"}]
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $build_dir/floorplan.odb
 
@@ -30,10 +30,14 @@ proc covers {box x1 y1 x2 y2} {
   return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
 }
 
+# Filler cells are left out, so that the figure reads the same on the filled database.
 proc instance_area {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return $area
@@ -57,7 +61,7 @@ set floorplan_utilization [expr {100 * [instance_area [[$floorplan_db getChip] g
 set placed_utilization [expr {100 * [instance_area $block] / $core_area}]
 check {abs($floorplan_utilization - 53) <= 1} \
   [format "utilization at the floorplan %.2f%% of the L-shaped core (%.0f um2)" $floorplan_utilization $core_area]
-puts [format "note  utilization after placement %.2f%%" $placed_utilization]
+puts [format "note  utilization of this database %.2f%%" $placed_utilization]
 
 # Notch keep-outs
 set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]

@@ -2,6 +2,8 @@
 #
 # openroad -no_init -exit scripts/stage_balance.tcl        synthesized netlist, buffered by gain
 # DB=build/rse/place.odb openroad ... stage_balance.tcl    database, wires estimated from placement
+# DB=build/rse/final.odb SPEF=build/rse/views/rse_slow.spef openroad ... stage_balance.tcl
+#                                                          routed database, extracted, slow corner
 # sta -no_splash -exit scripts/stage_balance.tcl           synthesized netlist as it is
 
 source flow/common.tcl
@@ -14,7 +16,14 @@ set pipeline u_warp_stack
 set corners slow
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : ""}]
 set in_openroad [llength [info commands ord::get_db]]
-if {$database ne ""} {
+if {$database ne "" && [info exists ::env(SPEF)]} {
+  read_libraries
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  read_spef $::env(SPEF)
+  set source "$database, parasitics from $::env(SPEF), clocks propagated"
+} elseif {$database ne ""} {
   read_libraries
   read_db $database
   read_sdc $sdc_func
