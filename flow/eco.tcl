@@ -93,13 +93,57 @@ puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to ro
 # Guides for the nets to route again
 global_route -end_incremental
 
+# Detailed routing
+# A few markers can stay between a new cell and wires of nets that the ECO left alone, which the
+# router keeps as they stand (run 04: two spacing markers through 64 passes). The router therefore
+# stops after 24 passes; the nets named at each remaining marker lose their wires and are routed
+# again, twice at most.
 set route_arguments [list -output_drc $build_dir/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+proc marker_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        dict set nets [string map {net: ""} $source] 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+detailed_route {*}$route_arguments -droute_end_iter 24
+for {set round 0} {$round < 2} {incr round} {
+  set rerouted 0
+  foreach name [marker_nets $build_dir/eco_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  if {$rerouted == 0} {
+    break
+  }
+  puts "eco: $rerouted nets at the remaining markers routed again"
+  detailed_route {*}$route_arguments
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   detailed_route {*}$route_arguments
 }
 check_antennas -report_file $build_dir/eco_antennas.rpt
+set violations 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+  set file [open $build_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "eco: $violations router violations"
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }

@@ -6,6 +6,13 @@ read_db $build_dir/fill.odb
 global_connect
 write_db $build_dir/final.odb
 
+# Picture of the routed block, supply nets hidden
+# The viewer draws without a display on Qt's offscreen platform.
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::show "" false
+save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/final.png
+
 # Netlist without the physical-only cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
