@@ -407,3 +407,12 @@ the chip grid. Signals route on Metal2 to Metal5, and on TopMetal1 at most.
 
 The static IR drop limit of 3% per rail is the block's share of the chip's budget. The chip grid
 on TopMetal2 takes the rest.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fd9d535: ``rtl/``, ``design.json`` and the bench in ``tb/`` are as
+they stand there. The runs of the first full pass to GDS (runs 04 and 05) asked for no change to
+the RTL; their fixes were in the flow. Line and branch coverage over all bench runs is 100% and
+100%, and joins continuous integration from the freeze on. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is made as an ECO.

@@ -30,16 +30,7 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/detail_route_$corner.spef
 }
 report_corner_slack "eco before"
-
 set block [ord::get_db_block]
-set worst_setup [sta::worst_slack_cmd max]
-set worst_hold [sta::worst_slack_cmd min]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-  puts "eco: no violations, the routed block is kept"
-  global_route -end_incremental
-  write_db $build_dir/eco.odb
-  exit
-}
 
 # Cells as routed
 # Every cell is locked while the repair's new and resized cells are legalized, so only those move.
@@ -48,6 +39,72 @@ set statuses [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+# Port buffers
+# Each signal port gets a buffer of its own between the pin and the logic, so that the block's
+# timing at the port does not depend on the chip's wire. Ports whose net already has a buffer on it
+# (any cell whose Liberty function is a buffer, delay cells included)
+# are left as they are, and the clock ports are left to the tree. Run 04 had 39 ports that met
+# logic directly, most of them register port outputs.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk cfg_clk}} {
+    continue
+  }
+  set buffered 0
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "sg13g2_antennanp"} {
+      lappend diodes $iterm
+    } elseif {[[sta::find_liberty_cell [$master getName]] is_buffer]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  # The port moves to a net of its own with the buffer and any diode beside the pin.
+  set name port_buffer_$port_buffers
+  set inst [odb::dbInst_create $block $port_buffer_master $name]
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  foreach iterm $diodes {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $net
+  } else {
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $port_net
+  }
+  incr port_buffers
+}
+global_connect
+puts "eco: $port_buffers port buffers"
+if {$port_buffers} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/detail_route_$corner.spef
+  }
+}
+
+set worst_setup [sta::worst_slack_cmd max]
+set worst_hold [sta::worst_slack_cmd min]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $port_buffers == 0} {
+  puts "eco: no violations, the routed block is kept"
+  global_route -end_incremental
+  write_db $build_dir/eco.odb
+  exit
 }
 
 repair_timing -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
