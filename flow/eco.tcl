@@ -89,9 +89,53 @@ foreach bterm [$block getBTerms] {
   }
   incr port_buffers
 }
-global_connect
 puts "eco: $port_buffers port buffers"
-if {$port_buffers} {
+
+# Clock leaves far from their registers
+# Where legalization pushed a leaf buffer of the tree away from its registers (run 04: 300 um, with
+# 0.36 ns of slew at the registers' clock pins), a buffer placed among the registers takes them
+# over, and the leaf buffer drives that one buffer.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $sinks]} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+  }
+  lassign [$inst getLocation] leaf_x leaf_y
+  if {abs($x - $leaf_x) + abs($y - $leaf_y) < 200 * $dbu} {
+    continue
+  }
+  set name [$inst getName]_near
+  set near [odb::dbInst_create $block $leaf_master $name]
+  $near setLocation [expr {int($x)}] [expr {int($y)}]
+  $near setPlacementStatus PLACED
+  set near_net [odb::dbNet_create $block $name]
+  $near_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $near_net
+  }
+  [$near findITerm A] connect $net
+  [$near findITerm X] connect $near_net
+  incr leaf_buffers
+}
+puts "eco: $leaf_buffers clock leaves given a buffer among their registers"
+
+global_connect
+if {$port_buffers || $leaf_buffers} {
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $build_dir/detail_route_$corner.spef
@@ -100,7 +144,7 @@ if {$port_buffers} {
 
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $port_buffers == 0} {
+if {$worst_setup >= 0 && $worst_hold >= 0 && $port_buffers == 0 && $leaf_buffers == 0} {
   puts "eco: no violations, the routed block is kept"
   global_route -end_incremental
   write_db $build_dir/eco.odb
