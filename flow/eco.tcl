@@ -1,9 +1,17 @@
-# Timing ECO on the routed block
+# Timing ECO on the routed block, one round a session
+#
+# ECO_ROUND=1 starts from the detailed route stage's database and parasitics, and also gives the
+# ports and far clock leaves their buffers. ECO_ROUND=2 starts from the first round's result and
+# its own extraction, since the first round repairs new and changed nets on placement estimates
+# (on run 05 that left 0.02 ns of setup and 0.09 ns of hold once extracted). Each round runs in a
+# session of its own because extraction drops the router's patches from the loaded database.
 source flow/common.tcl
 source flow/reports.tcl
 source flow/extract.tcl
+set round $::env(ECO_ROUND)
+set start [expr {$round == 1 ? "detail_route" : "eco"}]
 read_libraries
-read_db $build_dir/detail_route.odb
+read_db $build_dir/$start.odb
 set_wire_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -18,188 +26,139 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 if {![grt::have_routes]} {
-  error "detail_route.odb holds no global routes"
+  error "$start.odb holds no global routes"
 }
 global_route -start_incremental
 
 # Parasitics
-# Every net keeps the detailed route stage's extracted parasitics; a net that the repair changes
-# is estimated from placement.
+# Every net keeps the extracted parasitics of the round's start; a net that the repair changes is
+# estimated from placement.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/detail_route_$corner.spef
+  read_spef -corner $corner $build_dir/${start}_$corner.spef
 }
-report_corner_slack "eco before"
+report_corner_slack "eco round $round before"
 set block [ord::get_db_block]
 
 # Cells as routed
-# Every cell is locked while the repair's new and resized cells are legalized, so only those move.
-set before [dict create]
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
+# Each round records every cell's master and place before its edits. While the new and changed
+# cells are legalized, every other cell is locked, so only those move.
+proc record_cells {} {
+  set ::before [dict create]
+  set ::statuses [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set ::statuses [$inst getName] [$inst getPlacementStatus]
+  }
 }
+record_cells
 
-# Port buffers
-# Each signal port gets a buffer of its own between the pin and the logic, so that the block's
-# timing at the port does not depend on the chip's wire. Ports whose net already has a buffer on it
-# (any cell whose Liberty function is a buffer, delay cells included)
-# are left as they are, and the clock ports are left to the tree. Run 04 had 39 ports that met
-# logic directly, most of them register port outputs.
-set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk cfg_clk}} {
-    continue
-  }
-  set buffered 0
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] eq "sg13g2_antennanp"} {
-      lappend diodes $iterm
-    } elseif {[[sta::find_liberty_cell [$master getName]] is_buffer]} {
-      set buffered 1
-    }
-  }
-  if {$buffered} {
-    continue
-  }
-  # The port moves to a net of its own with the buffer and any diode beside the pin.
-  set name port_buffer_$port_buffers
-  set inst [odb::dbInst_create $block $port_buffer_master $name]
-  set box [$bterm getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $port_net
-  foreach iterm $diodes {
-    $iterm disconnect
-    $iterm connect $port_net
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm X] connect $net
-  } else {
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $port_net
-  }
-  incr port_buffers
-}
-puts "eco: $port_buffers port buffers"
-
-# Clock leaves far from their registers
-# Where legalization pushed a leaf buffer of the tree away from its registers (run 04: 300 um, with
-# 0.36 ns of slew at the registers' clock pins), a buffer placed among the registers takes them
-# over, and the leaf buffer drives that one buffer.
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-set dbu [$block getDbUnitsPerMicron]
 set leaf_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
+if {$round == 1} {
+  # Port buffers
+  # Each signal port gets a buffer of its own between the pin and the logic, so that the block's
+  # timing at the port does not depend on the chip's wire. Ports whose net already has a buffer on it
+  # (any cell whose Liberty function is a buffer, delay cells included)
+  # are left as they are, and the clock ports are left to the tree. Run 04 had 39 ports that met
+  # logic directly, most of them register port outputs.
+  set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk cfg_clk}} {
+      continue
+    }
+    set buffered 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "sg13g2_antennanp"} {
+        lappend diodes $iterm
+      } elseif {[[sta::find_liberty_cell [$master getName]] is_buffer]} {
+        set buffered 1
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    # The port moves to a net of its own with the buffer and any diode beside the pin.
+    set name port_buffer_$port_buffers
+    set inst [odb::dbInst_create $block $port_buffer_master $name]
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block ${name}_port]
+    $bterm disconnect
+    $bterm connect $port_net
+    foreach iterm $diodes {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm X] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $port_net
+    }
+    incr port_buffers
   }
-  set net [[$inst findITerm X] getNet]
-  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {![llength $sinks]} {
-    continue
+  puts "eco: $port_buffers port buffers"
+
+  # Clock leaves far from their registers
+  # Where legalization pushed a leaf buffer of the tree away from its registers (run 04: 300 um, with
+  # 0.36 ns of slew at the registers' clock pins), a buffer placed among the registers takes them
+  # over, and the leaf buffer drives that one buffer.
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $sinks]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) < 200 * $dbu} {
+      continue
+    }
+    set name [$inst getName]_near
+    set near [odb::dbInst_create $block $leaf_master $name]
+    $near setLocation [expr {int($x)}] [expr {int($y)}]
+    $near setPlacementStatus PLACED
+    set near_net [odb::dbNet_create $block $name]
+    $near_net setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $near_net
+    }
+    [$near findITerm A] connect $net
+    [$near findITerm X] connect $near_net
+    incr leaf_buffers
   }
-  set x 0.0
-  set y 0.0
-  foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
-  }
-  lassign [$inst getLocation] leaf_x leaf_y
-  if {abs($x - $leaf_x) + abs($y - $leaf_y) < 200 * $dbu} {
-    continue
-  }
-  set name [$inst getName]_near
-  set near [odb::dbInst_create $block $leaf_master $name]
-  $near setLocation [expr {int($x)}] [expr {int($y)}]
-  $near setPlacementStatus PLACED
-  set near_net [odb::dbNet_create $block $name]
-  $near_net setSigType CLOCK
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $near_net
-  }
-  [$near findITerm A] connect $net
-  [$near findITerm X] connect $near_net
-  incr leaf_buffers
+  puts "eco: $leaf_buffers clock leaves given a buffer among their registers"
 }
-puts "eco: $leaf_buffers clock leaves given a buffer among their registers"
 
 global_connect
 if {$port_buffers || $leaf_buffers} {
   estimate_parasitics -placement
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/detail_route_$corner.spef
+    read_spef -corner $corner $build_dir/${start}_$corner.spef
   }
 }
 
-set worst_setup [sta::worst_slack_cmd max]
-set worst_hold [sta::worst_slack_cmd min]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $port_buffers == 0 && $leaf_buffers == 0} {
-  puts "eco: no violations, the routed block is kept"
-  global_route -end_incremental
-  write_db $build_dir/eco.odb
-  exit
-}
-
-repair_timing -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
-foreach inst [$block getInsts] {
-  if {[dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $statuses [$inst getName]]} {
-    $inst setPlacementStatus [dict get $statuses [$inst getName]]
-  }
-}
-
-# Nets to route again
-# Detailed wires of every net on a new, resized or moved cell are removed, so that the router
-# connects them afresh from the incremental global routes.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
-
-# Guides for the nets to route again
-global_route -end_incremental
-
-# Detailed routing
-# A few markers can stay between a new cell and wires of nets that the ECO left alone, which the
-# router keeps as they stand (run 04: two spacing markers through 64 passes). The router therefore
-# stops after 24 passes; the nets named at each remaining marker lose their wires and are routed
-# again, twice at most.
-set route_arguments [list -output_drc $build_dir/eco_drc.rpt -verbose 1]
+# Nets named at the router's markers
 proc marker_nets {report} {
   set nets [dict create]
   if {![file exists $report]} {
@@ -216,46 +175,119 @@ proc marker_nets {report} {
   close $file
   return [dict keys $nets]
 }
-detailed_route {*}$route_arguments -droute_end_iter 24
-for {set round 0} {$round < 2} {incr round} {
-  set rerouted 0
-  foreach name [marker_nets $build_dir/eco_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+
+# Legalizing, and routing what changed
+# A resized cell stays free to move, since it can overlap a locked neighbour once it is larger
+# (run 05's first ECO left three such overlaps).
+proc place_and_route_changes {} {
+  global block before statuses build_dir
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+
+  # Nets to route again
+  # Detailed wires of every net on a new, resized or moved cell are removed, so that the router
+  # connects them afresh from the incremental global routes.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
     }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-  if {$rerouted == 0} {
-    break
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  puts "eco: $rerouted nets at the remaining markers routed again"
-  detailed_route {*}$route_arguments
-}
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_arguments
-}
-check_antennas -report_file $build_dir/eco_antennas.rpt
-set violations 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-  set file [open $build_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-puts "eco: $violations router violations"
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
-global_connect
+  puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
+  # Guides for the nets to route again
+  global_route -end_incremental
+
+  # Detailed routing
+  # A few markers can stay between a new cell and wires of nets that the ECO left alone, which the
+  # router keeps as they stand (run 04: two spacing markers through 64 passes). The router therefore
+  # stops after 24 passes; the nets named at each remaining marker lose their wires and are routed
+  # again, twice at most.
+  set route_arguments [list -output_drc $build_dir/eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_arguments -droute_end_iter 24
+  for {set round 0} {$round < 2} {incr round} {
+    set rerouted 0
+    foreach name [marker_nets $build_dir/eco_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    if {$rerouted == 0} {
+      break
+    }
+    puts "eco: $rerouted nets at the remaining markers routed again"
+    detailed_route {*}$route_arguments
+  }
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_arguments
+  }
+  check_antennas -report_file $build_dir/eco_antennas.rpt
+  set violations 0
+  if {[file exists $build_dir/eco_drc.rpt]} {
+    set file [open $build_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "eco: $violations router violations"
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after the ECO"
+  }
+}
+
+set worst_setup [sta::worst_slack_cmd max]
+set worst_hold [sta::worst_slack_cmd min]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $port_buffers == 0 && $leaf_buffers == 0} {
+  puts "eco: round $round finds no violations, the routed block is kept"
+  global_route -end_incremental
+  if {$round == 1} {
+    write_db $build_dir/eco.odb
+    foreach corner $corners {
+      file copy -force $build_dir/detail_route_$corner.spef $build_dir/eco_$corner.spef
+    }
+  }
+  exit
+}
+
+repair_timing -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
+place_and_route_changes
+global_connect
 write_db $build_dir/eco.odb
 
-# Routed timing after the ECO
+# Routed timing after the round
 foreach corner $corners {
   extract_corner $corner $build_dir/eco_$corner.spef
   read_spef -corner $corner $build_dir/eco_$corner.spef
 }
 report_clock_arrival clk
-report_corner_slack "eco"
+report_corner_slack "eco round $round"
