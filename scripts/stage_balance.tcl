@@ -84,10 +84,11 @@ proc worst_path {from to} {
   if {![llength $ends]} {
     return {}
   }
-  # Launch edges are at time zero, so the delay counts from the clock pin and holds clock-to-output.
+  # The delay counts from the launching register's clock pin, so it holds clock-to-output and no
+  # clock latency, with ideal or propagated clocks.
   set end [lindex $ends 0]
   set start [[$end path] start_path]
-  set delay [sta::time_sta_ui [expr {[$end data_arrival_time] - [$end source_clk_latency]}]]
+  set delay [sta::time_sta_ui [expr {[$end data_arrival_time] - [$start arrival]}]]
   set slack [sta::time_sta_ui [$end slack]]
   return [list $delay $slack [get_full_name [$start pin]] [get_full_name [$end pin]]]
 }
@@ -127,6 +128,8 @@ if {$spread > $spread_limit} {
 }
 
 # Macro paths, outside the balance target
+# The timer starts a path from a bank at the bank's output pin, so those delays leave out the
+# bank's own clock-to-output.
 if {[llength $macros]} {
   foreach {label from to} [list "from banks" $macros $flops "into banks" $flops $macros] {
     set path [worst_path $from $to]
