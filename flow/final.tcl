@@ -4,6 +4,20 @@ read_libraries
 read_db $build_dir/fill.odb
 
 global_connect
+
+# Net names
+# A net that has an instance's name (the ECO names each clock leaf's new net after its buffer)
+# stops Yosys from reading the netlist and confuses the parasitics' name map, so it is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
 write_db $build_dir/final.odb
 
 # Picture of the routed block, supply nets hidden
@@ -25,7 +39,6 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $build_dir/final.v
 
 # The notch's routing obstructions leave the DEF, since the GDS would carry them as shapes.
-set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
