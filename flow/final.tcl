@@ -18,6 +18,25 @@ foreach net [$block getNets] {
   }
 }
 puts "final: $renamed nets renamed apart from instances"
+
+# Each port's net carries the port's name, and no other net does. The ECO moves a buffered port to
+# a net of its own and leaves the port's name on the net behind the buffer; the netlist writer
+# names a port's net by the port, so the two nets would merge into a loop in the netlist.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename ${name}_core
+  }
+  $net rename $name
+  incr renamed
+}
+puts "final: $renamed port nets given their port's name"
 write_db $build_dir/final.odb
 
 # Picture of the routed block, supply nets hidden
