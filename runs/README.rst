@@ -47,3 +47,21 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna
      - not read
      - ``03_test_controls.rst``
+   * - 04
+     - detailed route; its ECO run again by hand
+     - -0.256 at global route; -10.258 extracted with the old rules, -0.384 with the pattern rules
+     - -6.53 extracted with the pattern rules
+     - -0.193 slow, -0.081 fast, extracted
+     - 0
+     - 0 router violations, 0 antenna
+     - not read
+     - ``04_extraction_and_skew.rst``
+   * - 05
+     - GDS, views and a whole sign-off run
+     - +0.129 (sign-off), +0.108 (flow's extraction after the ECO)
+     - 0.00
+     - +0.080 slow, -0.022 fast (4 endpoints), sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
+     - 1.32 (sign-off's cell area)
+     - ``05_first_full_pass.rst``
