@@ -57,7 +57,7 @@ modes, and the flow from synthesis to GDS and views with its ECO stage. On run 0
 equivalence with the RTL and the synthesized netlist, gate-level simulation, crossings, power and
 IR drop, and the project's scripts all pass.
 
-Open (each in `signoff/pending`):
+Open (the first three in `signoff/pending`):
 
 - Slew and capacitance at the slow corner, in both modes: 9 pins over the slew limit, worst
   4.182 ns against 2.507 ns at `_111367_/A2` behind `_111365_/Y`, which drives 325.9 fF; 6 pins
@@ -65,11 +65,11 @@ Open (each in `signoff/pending`):
 - The clock at the corner by the tile ports: port-register skew 0.586 ns against 0.5 ns at the
   slow corner (13 of 347 port registers), and clock-pin slew 199.9 ps against 150 ps at typical
   (31 of 8,561 pins). Legalization moved leaf buffers there up to 300 um from their registers,
-  because the loader's cells fill that corner; the ECO's buffers among the registers took the
-  slew from 281 ps at 92 pins down to this. The cure is a placement change near that corner and
+  because the loader's cells fill that corner; the ECO's buffers among the registers brought the
+  slew down to this (run 04, without them, read 281 ps at 92 pins). The cure is a placement change near that corner and
   a new run from global placement.
-- Hold at the fast corner: -0.022 ns at 4 of 17,455 endpoints in both modes, the worst between
-  two loader registers. The flow's own extraction read +0.015 ns; its extraction scales
+- Hold at the fast corner: -0.022 ns at 4 of 17,455 endpoints in both modes, all at the loader's
+  `head_entry` registers. The flow's own extraction read +0.015 ns; its extraction scales
   resistance and capacitance by 0.89, sign-off scales capacitance by 0.88.
 - The SRAM clocks lead the registers by 0.71 to 0.77 ns at the slow corner after routing, under
   the plan's 1.0 ns, because the lead is set from placement estimates. Setup and hold at the
