@@ -4,7 +4,8 @@ Run 05: first full pass to GDS and a whole sign-off run
 Synthesis to detailed placement are run 04's, reused by their content hashes (same inputs, eight
 threads). The clock tree stage ran at six threads from commit 0f5f932's ``flow/cts.tcl``, and every
 stage after it at eight threads with the scripts of commit e2070e3: global route, detailed route,
-two ECO rounds, fill, final database, GDS and views. ``make signoff`` then ran the sign-off
+two ECO rounds, fill, final database, GDS and views. The clock tree stage, run again afterwards at
+eight threads from the same placed database, wrote a byte-identical ``cts.odb``. ``make signoff`` then ran the sign-off
 command and the project's scripts on that result (commit and figures below).
 
 .. image:: img/run05_final.png

@@ -77,8 +77,10 @@ Open (the first three in `signoff/pending`):
 - The cell count, 72,503 at synthesis by sign-off's count, is over the planned size: 8,287 tie
   cells on the reset pins of flip-flops without reset, and the delay-oriented mapping script.
 - `make signoff` ran on a build folder whose earlier stages were reused by content hash: synthesis
-  to placement from run 04 at eight threads, the clock tree at six threads, the rest at eight. A
-  rebuild from an empty build folder has not been run since.
+  to placement from run 04, which started from an empty build folder at eight threads; the clock
+  tree ran at six threads, the rest at eight. The clock tree stage run again at eight threads from
+  the same placed database gave a byte-identical `cts.odb`. One rebuild of all stages in a single
+  `make signoff` from an empty build folder has not been run.
 
 The block is flat, so there is no flat-timing script across a hierarchy.
 
