@@ -51,19 +51,8 @@ set_output_delay {*}$port_outside -max $port_half [get_ports {scan_out[8]}]
 set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # Test controls held low
-# scan_en and test_mode are static in functional use, so sign-off holds them at 0 here and at 1
-# in the shift mode. The flow reads this file without SIGNOFF_MODE and leaves them switching, so
-# that repair still buffers the 8,500-pin scan enable tree and fixes hold on the scan inputs.
-if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-} else {
-  # The enables switch only for scan shift at 25 MHz, about five core periods, so the flow gives
-  # their paths five cycles. Their endpoints stay constrained and their hold is still repaired.
-  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
-  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
-  # Into the cfg_clk flip-flops the enables would otherwise fall under the one-period crossing
-  # bound, so they get the same five core periods there.
-  set_max_delay [expr {5 * [get_property [get_clocks clk] period]}] -ignore_clock_latency \
-    -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
-}
+# scan_en and test_mode are static in functional use, so this mode holds them at 0 (and the shift
+# mode at 1), in the flow as in sign-off. Their trees are built and repaired against the shift
+# constraints (flow/detail_place.tcl, flow/cts.tcl, flow/eco.tcl).
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]

@@ -68,3 +68,45 @@ proc set_wire_parasitics {} {
   set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
   set_wire_rc -clock -resistance 2.48603e-03 -capacitance 1.44812e-04
 }
+
+# Modes
+# Sign-off holds scan_en and test_mode at 0 in the functional mode and at 1 in the shift mode, so
+# neither mode times the two controls, and repair leaves a constant net alone. They switch on
+# entering and leaving shift, under the 25 MHz test clocks, so their trees are built and repaired
+# with the shift constraints and the two ports released as inputs of the core clock with half its
+# period; the scan chains' hold is repaired in the same pass. Each constraints file sets every
+# clock, port delay and exception of its mode, so reading one after the other replaces them.
+proc read_mode_constraints {mode} {
+  switch $mode {
+    func {
+      read_sdc $::sdc_func
+    }
+    shift {
+      read_sdc $::sdc_shift
+      set controls [get_ports {scan_en test_mode}]
+      unset_case_analysis $controls
+      source /opt/signoff/sdc.tcl
+      set outside [at_mean_arrival clk]
+      set half [expr {0.5 * [get_property [get_clocks clk] period]}]
+      set_input_delay {*}$outside -max $half $controls
+      set_input_delay {*}$outside -min 0.0 $controls
+    }
+    default {
+      error "no mode $mode"
+    }
+  }
+}
+
+# Repair in the shift mode, then back to the functional constraints. Hold is repaired only once
+# the clock tree exists.
+proc repair_shift_mode {hold_margin} {
+  read_mode_constraints shift
+  puts "shift mode: electrical repair of the test control trees"
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    puts "shift mode: hold repair"
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    puts [format "shift mode: worst hold slack %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  }
+  read_mode_constraints func
+}

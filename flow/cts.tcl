@@ -35,6 +35,76 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Registers far from their tree buffer
+# The tree builder drives the registers of a small gated branch straight from its H-tree buffers,
+# which can stand far from them (run 05: 568 registers more than 400 um from the buffer that
+# drove them, up to 1,428 um, most of them in the centroid's holding slots). Registers more than
+# 80 um from their driver get buffers of their own, one for each group of at most 8 in a 60 um
+# square, placed among them; the wire from the tree buffer then carries one load a group.
+set near_master [[ord::get_db] findMaster sg13g2_buf_8]
+set near_limit [expr {80 * $dbu}]
+set near_square [expr {60 * $dbu}]
+set near_groups {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {![string match clkbuf_* [$driver_inst getName]] ||
+      ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set buckets [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] ||
+        [regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $near_limit} {
+      continue
+    }
+    dict lappend buckets [list [expr {$x / $near_square}] [expr {$y / $near_square}]] [list $x $y $iterm]
+  }
+  dict for {key sinks} $buckets {
+    set sinks [lsort -integer -index 0 $sinks]
+    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+      lappend near_groups [list $net [lrange $sinks $first [expr {$first + 7}]]]
+    }
+  }
+}
+set near_registers 0
+set index 0
+foreach group $near_groups {
+  lassign $group net sinks
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 0] / double([llength $sinks])}]
+    set y [expr {$y + [lindex $sink 1] / double([llength $sinks])}]
+  }
+  set name clkbuf_near_$index
+  set inst [odb::dbInst_create $block $near_master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  foreach sink $sinks {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  incr near_registers [llength $sinks]
+  incr index
+}
+puts "cts: [llength $near_groups] buffers among $near_registers registers that stood more than 80 um from their tree buffer"
+
 # Ungated registers against gated ones
 # The tree builder treats each clock gate as a macro and pads the branch of the ungated registers
 # with a chain of delay buffers to match the gated subtrees, by its own delay model. Timed, that
@@ -262,10 +332,12 @@ proc sram_lead {inst corner} {
   return [expr {[mean_register_arrival clk $corner] - [pin_arrival $pin clk $corner]}]
 }
 
-# Lead of about 1.0 ns at the slow corner
+# Lead of about 1.0 ns at the slow corner once routed
 # A branch that arrives too late for the lead delays the whole register tree at its root, and one
-# that arrives too early gets buffers in front of its SRAM.
-set lead_target 1.0e-9
+# that arrives too early gets buffers in front of its SRAM. Routed and extracted, the lead came out
+# 0.32 ns shorter than this estimate (run 05: 0.987 to 1.061 ns here, 0.668 to 0.718 ns after
+# detailed routing), so the estimate aims at 1.3 ns.
+set lead_target 1.3e-9
 set lead_tolerance 0.1e-9
 for {set round 0} {$round < 20} {incr round} {
   set shortest [tcl::mathfunc::min {*}[lmap inst [dict keys $sram_pins] {sram_lead $inst slow}]]
@@ -315,6 +387,7 @@ report_corner_slack "cts before repair"
 # Timing repair at both corners
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_shift_mode 0.05
 detailed_placement
 check_placement -verbose
 

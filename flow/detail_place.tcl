@@ -6,11 +6,13 @@ set_wire_parasitics
 read_sdc $sdc_func
 
 # Electrical repair
-# High-fanout nets such as the resets and the scan enable get their buffer trees here, so the
-# slack below is not swamped by unbuffered wires. Clock nets are left to the tree.
+# High-fanout nets such as the resets get their buffer trees here, so the slack below is not
+# swamped by unbuffered wires, and the scan enable and test mode trees in the shift mode's pass
+# (flow/common.tcl). Clock nets are left to the tree.
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
+repair_shift_mode 0.0
 
 detailed_placement
 optimize_mirroring

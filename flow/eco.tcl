@@ -267,7 +267,10 @@ proc place_and_route_changes {} {
 
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $port_buffers == 0 && $leaf_buffers == 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance violations at the round's start"
+if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $port_buffers == 0 &&
+    $leaf_buffers == 0} {
   puts "eco: round $round finds no violations, the routed block is kept"
   global_route -end_incremental
   if {$round == 1} {
@@ -279,7 +282,13 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $port_buffers == 0 && $leaf_buffers
   exit
 }
 
-repair_timing -setup_margin 0.03 -hold_margin 0.03 -repair_tns 100 -verbose
+# Electrical repair first, with the flow's limits 10% inside sign-off's, then setup and hold. The
+# hold margin of 0.05 ns at the fast corner covers the difference between this round's mix of
+# extracted and estimated parasitics and sign-off's extraction (run 05: the flow read +0.015 ns
+# where sign-off read -0.022 ns).
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup_margin 0.03 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_shift_mode 0.05
 place_and_route_changes
 global_connect
 write_db $build_dir/eco.odb

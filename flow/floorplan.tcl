@@ -129,7 +129,14 @@ place_at $star_inst [snap [expr {$notch_x / 2 - $star_width / 2}] $site_width] \
 # sits on the core's south edge, so the channel between them is what H/2 leaves over.
 set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
-set gap 40.32
+# The gap between the two banks of a row holds rows of its own: the tile stream enters at the inner
+# corner above it, and the loader's path from the tile pins to the bank channel runs through it. With
+# a 40 um gap (runs 01 to 05) the gap was a routing channel only, so the loader split into a part
+# above the upper banks and a part in the channel; its clock leaves and its nets there came out
+# long (run 05: a 318 um net at 325.9 fF over an upper bank, and loader registers 20 tree buffers
+# deep and 0.65 ns after the mean clock arrival). A gap of 121 um leaves 101 um of rows between
+# the halos.
+set gap 120.96
 set channel [expr {$core_notch_y - $margin_y - 2 * $bank_height}]
 set cluster_west [snap [expr {$notch_x - $gap / 2 - $bank_width}] $site_width]
 set cluster_east [expr {$cluster_west + 2 * $bank_width + $gap}]

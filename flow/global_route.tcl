@@ -73,6 +73,7 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_shift_mode 0.05
 detailed_placement
 global_route -end_incremental
 

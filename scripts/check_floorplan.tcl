@@ -145,7 +145,7 @@ if {[llength $upper] == 2 && [llength $lower] == 2} {
   set east [[lindex $upper 1] getBBox]
   set gap [um [expr {[$east xMin] - [$west xMax]}]]
   set gap_centre [um [expr {([$east xMin] + [$west xMax]) / 2 - $notch_x}]]
-  check {$gap >= 30 && $gap <= 50 && abs($gap_centre) <= 5} \
+  check {$gap >= 100 && $gap <= 140 && abs($gap_centre) <= 5} \
     [format "upper banks %.2f um apart, gap centred %.2f um from the inner corner" $gap $gap_centre]
   check {[$west yMax] <= $notch_y && [$east yMax] <= $notch_y} "upper banks below the notch"
   set channel [um [expr {[$west yMin] - [[[lindex $lower 0] getBBox] yMax]}]]
