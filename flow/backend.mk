@@ -33,4 +33,4 @@ gds: final
 
 # The Liberty views are written one corner a session.
 views: final
-	@$(call run_stage,views,$(call stage_inputs,views,flow/extract.tcl $(BUILD)/final.odb),$(BUILD)/views/rse.lef,for view in slow typical fast abstract; do VIEW=$$view $(BACKEND_OPENROAD) flow/views.tcl; done)
+	@$(call run_stage,views,$(call stage_inputs,views,flow/extract.tcl $(BUILD)/final.odb),$(BUILD)/views/rse.lef,for view in slow typical fast abstract shift; do VIEW=$$view $(BACKEND_OPENROAD) flow/views.tcl; done)

@@ -1,4 +1,4 @@
-# Hand-off views: Liberty and SPEF of one corner a session, or the abstract, netlist and SDC
+# Hand-off views: Liberty and SPEF of one corner a session, the abstract, netlists and functional SDC, or the shift SDC
 source flow/common.tcl
 source flow/extract.tcl
 set views $build_dir/views
@@ -90,6 +90,17 @@ if {$view eq "abstract"} {
     }
   }
   write_verilog -remove_cells $physical $views/rse.v
+  write_verilog -include_pwr_gnd $views/rse_physical.v
+  exit
+}
+
+# The shift mode's constraints, as OpenSTA writes them, in a session of their own
+if {$view eq "shift"} {
+  read_libraries
+  read_db $build_dir/final.odb
+  set ::clock_tree_built 1
+  read_sdc $sdc_shift
+  write_sdc -no_timestamp $views/rse_shift.sdc
   exit
 }
 
