@@ -175,3 +175,12 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+
+# Port timing of views already built, written into doc/integration.rst. RUN names the run that
+# built them, for example RUN="run 05 (commit da6f831)".
+VIEWS_DIR ?= $(BUILD)/views
+RUN ?=
+
+.PHONY: port-timing
+port-timing:
+	python3 scripts/port_timing.py $(VIEWS_DIR) --run "$(RUN)"
