@@ -435,11 +435,13 @@ def build_section(models, corners, budgets, loads, run):
     ]
     if mins == {0.0}:
         lines[-2] += " Every minimum port delay there is 0 ns."
+    if any("--" in cell for row in input_rows + output_rows + clock_rows for cell in row):
+        lines[-2] += " A figure that the model does not give is marked --."
     lines[-2] = textwrap.fill(lines[-2], width=100, break_long_words=False, break_on_hyphens=False)
-    lines += list_table(["Inputs", "Clock", "Budget", f"Setup ({corner_names})", f"Hold ({corner_names})"],
+    lines += list_table(["Inputs", "Clock", "Budget, ns", f"Setup ({corner_names})", f"Hold ({corner_names})"],
                         input_rows, [34, 10, 16, 20, 20])
     lines += [""]
-    lines += list_table(["Outputs", "Clock", "Budget", f"Clock to output, fastest pin ({corner_names})",
+    lines += list_table(["Outputs", "Clock", "Budget, ns", f"Clock to output, fastest pin ({corner_names})",
                          f"Clock to output, slowest pin ({corner_names})"], output_rows, [34, 10, 16, 20, 20])
     lines += [""]
     lines += list_table(["Clock pin", f"Capacitance, fF ({corner_names})",
