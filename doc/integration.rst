@@ -3,137 +3,74 @@ Naktong-RSE integration notes
 
 The hardened block ``rse`` is the star-matched registration and stacking engine of the survey
 camera processor. It is one flat macro on IHP SG13G2 with a single supply pair, two clocks and an
-L-shaped outline. The pixel stream comes from the capture block across the die. The source window
-and record streams come from the frame-store memory controller, which sits in the notch of the L.
-The function behind the ports is given in the Naktong-RSE specification, and what is seen at the
-ports and registers in the Naktong-RSE interface.
+L-shaped outline. The pixel stream comes from the capture block across the die and enters on the
+west edge, together with the register port and the test pins. The source window and record streams
+come from the frame-store memory controller, which sits in the notch of the L and meets the block
+on the notch's two inner edges. The function behind the ports is given in the Naktong-RSE
+specification, and what is seen at the ports and registers in the Naktong-RSE interface.
 
-Hand-off views
---------------
+The block is not signed off yet. Figures in these notes name the run they come from. Run 05
+(commit da6f831) is the first run that built every view, and its views are the ones described
+here until the release run replaces them.
 
-The views are built by make. Both targets first run the flow from synthesis to ``make final``,
-which writes the final database and its DEF (``build/rse/final.def``). A stage whose inputs have
-not changed since its last run is skipped.
+Placement in the chip
+---------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
+The outline is a 2:1 rectangle, ``W = 2H``, with its north-east quarter (``W/2`` by ``H/2``)
+removed for the frame-store memory controller. The die, and the size in the abstract, is the
+bounding rectangle ``W`` by ``H``, with the origin at its south-west corner. The outline was fixed
+at RTL freeze at 2,903.04 by 1,451.52 um, so the notch is 1,451.52 by 725.76 um and its inner
+corner lies at (1,451.52, 725.76). The L itself covers 3.160 mm2 (run 05).
 
-   * - View
-     - Target
-     - File
-   * - Layout (GDS)
-     - ``make gds``
-     - ``build/rse/final.gds``
-   * - Abstract (LEF)
-     - ``make views``
-     - ``build/rse/views/rse.lef``
-   * - Timing models (Liberty)
-     - ``make views``
-     - ``build/rse/views/rse_slow.lib``, ``rse_typical.lib`` and ``rse_fast.lib``
-   * - Netlist (Verilog)
-     - ``make views``
-     - ``build/rse/views/rse.v``
-   * - Parasitics (SPEF)
-     - ``make views``
-     - ``build/rse/views/rse_slow.spef``, ``rse_typical.spef`` and ``rse_fast.spef``
-   * - Constraints (SDC)
-     - ``make views``
-     - ``build/rse/views/rse_func.sdc``
+The memory controller may abut both inner edges of the notch. Nothing of the block lies in the
+notch, neither cells nor wires nor straps. Its cells stand back 11.52 um from the notch's west edge
+and 11.34 um from its south edge, and its wires and pins run up to the edges. Over the rest of the
+L, chip
+signals can cross the block only on TopMetal2, between the straps of the chip grid.
 
-The GDS is streamed from the final DEF together with the kit's standard cell and SRAM layouts, so
-it needs no other layout. Its top cell is ``rse``. It contains filler cells but no metal
-fill, so the chip's fill step must cover the block as well.
-
-The netlist is the routed block without filler cells and without supply connections. It
-instantiates kit cells and the SRAM macros ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (one) and
-``RM_IHPSG13_2P_512x32_c2_bm_bist`` (four), so a gate-level simulation needs the kit's cell and
-SRAM models.
-
-The SDC is the functional mode as the timer read it on the final database. The scan shift
-constraints are ``constraints/rse_shift.sdc`` in the repository. The Liberty models and the SPEF
-come from the routed block, one corner at a time.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Corner
-     - Cells
-     - SRAMs
-     - Extraction rules
-   * - slow
-     - 1.08 V, 125 C
-     - 1.08 V, 125 C
-     - maximum
-   * - typical
-     - 1.20 V, 25 C
-     - 1.20 V, 25 C
-     - nominal
-   * - fast
-     - 1.32 V, -40 C
-     - 1.32 V, -55 C
-     - minimum
-
-The kit characterizes its SRAMs' fast corner at -55 C, so that is the view used beside the cells
-at -40 C. The block is closed at the slow and fast corners. The typical model serves chip power and
-typical timing only.
-
-Each model is a cell ``rse`` in a library named after its corner (``rse_slow`` and so on). The
-SDC's driving cells and the clock source latency are left out of the models, so every arc starts at
-a pin of the block and the block's own clock tree is inside the setup, hold and clock-to-output
-arcs. A chip timing run on the models therefore checks the actual margins at the ports rather than
-the budgets below.
-
-Outline
--------
-
-The outline is an L. It is a 2:1 rectangle, ``W = 2H``, with its north-east quarter (``W/2`` by
-``H/2``) removed for the frame-store memory controller. The die, and the size in the abstract, is
-the bounding rectangle ``W`` by ``H``, with the origin at its south-west corner.
+How the size is derived
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives the size from the synthesized netlist. It divides the cell and macro
-area by the starting utilization of 53% to get the core area ``A`` and solves the core area of the L
-for ``H``. The core stands back from the die edges and from the notch by ``mx = 11.52 um`` (24
+area by the starting utilization of 53% to get the core area ``A`` and solves the core area of the
+L for ``H``. The core stands back from the die edges and from the notch by ``mx = 11.52 um`` (24
 sites) east and west and by ``my = 11.34 um`` (three rows) north and south. The core area of the L
 is therefore
 
 ``A = 1.5*H^2 - (4*my + 2*mx)*H + 4*mx*my``.
 
-``H`` is then rounded up to a whole number of row pairs (7.56 um), which puts the notch's south edge
-on a row boundary, and ``W`` is ``2H``. For example, 1.61 mm2 of cells and macros gives
-``H = 1,451.52 um`` and a die of 2,903.04 by 1,451.52 um. The size follows every synthesis, so the
-figures of a given run (die, core area and utilization) are in the run records in ``runs/``.
+``H`` is then rounded up to a whole number of row pairs (7.56 um), which puts the notch's south
+edge on a row boundary, and ``W`` is ``2H``. With the netlist frozen this gives the size above.
 
-Blockages over the notch
-~~~~~~~~~~~~~~~~~~~~~~~~
+Blockages and the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the block's database the notch has no rows. A hard placement blockage covers it from the core's
 notch corner (``W/2 - mx``, ``H/2 - my``) to the die's north-east corner, and routing obstructions
 cover the notch itself (``W/2``, ``H/2`` to ``W``, ``H``) on every layer from Metal1 to TopMetal1.
-No cell, wire or strap of the block lies in the notch. The final DEF leaves the obstructions out,
-because the GDS would otherwise carry them as shapes, so the notch is empty in the layout.
+The final DEF leaves the obstructions out, because the GDS would otherwise carry them as shapes,
+so the notch is empty in the layout.
 
-The abstract is written with every occupied layer covered outside the notch. Its obstructions on
-Metal1 to TopMetal1 cover the L: one rectangle south of ``H/2`` across the full width and one north
-of it west of ``W/2``, on each layer; the notch is left open on every layer, and so is TopMetal2.
-The abstract's size is still the bounding rectangle ``W`` by ``H``, so a chip tool that checks
-macro overlaps by the size alone sees the memory controller in the notch as overlapping ``rse``,
-and must check by obstructions instead. Elsewhere chip signals can cross the block only on
-TopMetal2, between the straps of the chip grid.
+The abstract obstructs Metal1 to TopMetal1 over the L with two rectangles on each layer, one south
+of ``H/2`` across the full width and one north of it west of ``W/2``. The notch is left open on
+every layer, and so is TopMetal2. In run 05 the southern rectangle starts 10.71 um above the south
+edge, where the block's lowest shape lies. The abstract's size is still the bounding rectangle, so
+a chip tool that checks macro overlaps by the size alone sees the memory controller in the notch as
+overlapping ``rse``, and must check by obstructions instead.
 
 Pins
 ----
 
 Signal pins are 1.0 by 0.2 um, drawn inside the outline against their edge. Pins on the two notch
 edges stand 0.24 um back from the edge, which keeps them clear of the notch's obstructions in the
-block's database. Within a group the pins follow the order of their names. The pixel and tile
-streams run from south to north and the record streams from west to east. The lower column on the
-west edge runs from north to south, starting with the four clock and reset pins.
+block's database. Within a group the pins follow the order of their names, with bus bits in
+numerical order. The pixel and tile streams run from south to north and the record streams from
+west to east. The lower column on the west edge runs from north to south, starting with the four
+clock and reset pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 25 10 14 10 24
+   :widths: 16 26 9 12 9 28
 
    * - Group
      - Ports
@@ -142,58 +79,67 @@ west edge runs from north to south, starting with the four clock and reset pins.
      - Layer
      - Placement
    * - Pixel stream
-     - ``pix_valid``, ``pix_data[15:0]``, ``pix_sof``, ``pix_sol``, ``pix_eof``
+     - ``pix_data[15:0]``, ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``
      - ``clk``
      - West
      - Metal3
-     - Centred on the north-west quarter's west edge (at ``0.75*H``), 5.04 um apart.
+     - Centred on ``0.75*H``, 5.04 um apart (run 05: y = 1,038.24 to 1,134.00 um).
    * - Clocks and resets
      - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
      -
      - West
      - Metal3
-     - From 40 um below ``H/2`` southward, 3.36 um apart.
+     - From 40 um below ``H/2`` southward, 3.36 um apart (run 05: ``clk`` at y = 685.86 um).
    * - Register port
-     - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``,
-       ``cfg_rdata[31:0]``, ``cfg_irq``
+     - ``cfg_ack``, ``cfg_addr[7:0]``, ``cfg_irq``, ``cfg_rdata[31:0]``, ``cfg_req``,
+       ``cfg_wdata[31:0]``, ``cfg_we``
      - ``cfg_clk``
      - West
      - Metal3
      - South of the clocks and resets, at the same pitch.
    * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, ``test_mode``
      -
      - West
      - Metal3
-     - South of the register port, at the same pitch.
+     - South of the register port, at the same pitch (run 05: ``test_mode`` last, at
+       y = 353.22 um).
    * - Source window stream
-     - ``tile_valid``, ``tile_ready``, ``tile_data[63:0]``
+     - ``tile_data[63:0]``, ``tile_ready``, ``tile_valid``
      - ``clk``
      - Notch west (``x = W/2``)
      - Metal3
-     - From about 21 um above ``H/2`` northward, 2.52 um apart, near the inner corner.
+     - From about 21 um above ``H/2`` northward, 2.52 um apart, just above the inner corner
+       (run 05: y = 747.18 to 910.98 um).
    * - Record streams
-     - ``rec_in_valid``, ``rec_in_ready``, ``rec_in_data[79:0]``, ``rec_out_valid``,
-       ``rec_out_ready``, ``rec_out_data[79:0]``
+     - ``rec_in_data[79:0]``, ``rec_in_ready``, ``rec_in_valid``, ``rec_out_data[79:0]``,
+       ``rec_out_ready``, ``rec_out_valid``
      - ``clk``
      - Notch south (``y = H/2``)
      - Metal2
      - From 30 um east of the bank cluster toward the east end of the edge, at an even pitch that
-       is a multiple of 0.48 um. The ``rec_in`` pins come first.
+       is a multiple of 0.48 um. The ``rec_in`` pins come first (run 05: x = 2,187.36 to
+       2,813.28 um, 3.84 um apart).
 
+The tile pins stay on the notch's west edge just above the inner corner, where the window loader's
+first registers sit. The bank cluster below the inner corner now has a gap of 120.96 um between
+its two upper banks, centred under the corner, which holds rows for the loader. In run 05 the gap
+was 40 um. The cluster's east edge, and with it the first record pin, therefore moves about 40 um
+east of its run 05 position, and the record pitch follows from the remaining length of the edge.
 The exact coordinates of a run are in its abstract.
 
-Supplies
---------
+Power
+-----
 
-The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' periphery and array supplies are
-joined to ``VDD`` and their ground to ``VSS`` inside the block.
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' periphery and array supplies
+(``VDD`` and ``VDDARRAY``) are joined to ``VDD`` and their ground to ``VSS`` inside the block.
 
 The supply pins are the block's TopMetal1 straps. They run vertically, 2.2 um wide, with ``VDD``
 and ``VSS`` alternating and each net repeating every 75.6 um. West of ``W/2`` they run the full
-height of the core, and east of it they stop below the notch. Inside the block they feed the Metal1
-rails through via stacks, and the SRAMs through Metal5 straps that cross the SRAMs' Metal4 supply
-stripes.
+height of the core, and east of it they stop just below the notch. In run 05 the ``VSS`` straps
+lie at ``x = 25.12 + 75.6k`` um and the ``VDD`` straps at ``x = 62.92 + 75.6k`` um, 38 of each
+net, 19 of them full height and 19 short. Inside the block the straps feed the Metal1 rails through
+via stacks, and the SRAMs through Metal5 straps that cross the SRAMs' Metal4 supply stripes.
 
 We draw nothing of the block on TopMetal2, not even a TopVia2. The chip grid runs on TopMetal2
 (horizontal in the kit) and connects to every TopMetal1 strap of its own net that it crosses, with
@@ -202,16 +148,39 @@ TopVia2 at the crossing.
 IR drop
 ~~~~~~~
 
-The block is closed to a static drop of at most 3% of the supply on each rail. The sign-off check
-draws the power of the testbench's workload run and feeds each net at points where the chip grid
-is taken to reach it: the chip's TopMetal2 straps are assumed to run east to west with one ``VDD``
-and one ``VSS`` strap in every 180 um, the ``VDD`` straps at ``y = 45 + 180k`` um and the ``VSS``
-straps at ``y = 135 + 180k`` um in the block's coordinates, and each crossing with a TopMetal1
-strap of the same net is a feed point. ``scripts/power_sources.tcl`` writes these points from the
-power grid into ``signoff/rse.toml``. A chip grid at least this dense, at these heights or with
-more crossings, gives the block's own drop or less. Drops add across the hierarchy, so the 3% is
-the block's share of the chip's budget. The chip grid, from the chip's supply down to the straps
-of ``rse``, takes the rest of that budget.
+The block is closed to a static drop of at most 3% of the supply on each rail. Drops add across
+the hierarchy, so the 3% is the block's share of the chip's budget, and the chip grid from the
+chip's supply down to the straps of ``rse`` takes the rest.
+
+The sign-off check draws the power of the testbench's workload run and feeds each net where the
+chip grid is taken to reach it. We assume the chip's TopMetal2 straps run east to west with one
+``VDD`` and one ``VSS`` strap in every 180 um, the ``VDD`` straps at ``y = 45 + 180k`` um and the
+``VSS`` straps at ``y = 135 + 180k`` um in the block's coordinates. Each crossing with a TopMetal1
+strap of the same net is a feed point. A full-height strap meets eight chip straps of its net and
+a short one four, which gives 228 feed points for each net. ``scripts/power_sources.tcl`` writes
+these points from the power grid into the sign-off configuration. A chip grid at least this dense,
+at these heights or with more crossings, gives the block's own drop or less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Rail
+     - Drop (run 05)
+     - Limit
+     - Share of the limit used
+   * - ``VDD``
+     - 0.29%
+     - 3%
+     - about 10%
+   * - ``VSS``
+     - 0.37% (4.48 mV)
+     - 3%
+     - about 12%
+
+The block drew 56.0 mW on the workload run, 25.6 mW of it in the clock tree (run 05). The analysis
+sees each SRAM through its supply pins in the abstract, so the drop inside the macros is not in
+these figures, and for the SRAMs they are an estimate.
 
 Clocks
 ------
@@ -237,27 +206,70 @@ Clocks
      - 40 ns (25 MHz)
      - Both clocks shift at the same rate, with ``scan_en`` and ``test_mode`` high.
 
+``clk`` and ``cfg_clk`` are unrelated. Every crossing between them is inside the block: the
+register port's request, acknowledge and interrupt pass two-flop synchronizers, and each port
+belongs to a single clock, as the pin table shows. The timing models hold no arc between the two
+clocks, so the chip may declare them asynchronous and needs no other exception for this block.
+
 The block is closed with a setup uncertainty of 250 ps and a hold uncertainty of 50 ps on every
 clock, and with a 5% early and late derate on cells and nets. Jitter of the clocks delivered by the
 chip is expected to fit within that uncertainty.
 
-Every crossing between the two clocks is inside the block. The register port's request, acknowledge
-and interrupt pass two-flop synchronizers, and each port belongs to a single clock, as the pin table
-shows. The chip therefore needs no timing exception between ``clk`` and ``cfg_clk`` for the
-functional ports of this block.
+Insertion delay
+~~~~~~~~~~~~~~~
 
-``clk`` drives the register tree and a separate early branch to the SRAM clock pins, which leads
-the registers by about 1.0 ns at the slow corner. The insertion delay and skew of each run are in
-the run records.
+The clock tree check measured these arrivals of ``clk`` at the block's 8,478 registers, with
+extracted parasitics, each register's arrival taken midway between early and late (run 05).
 
-Port timing budgets
--------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
 
-The budgets count from the mean arrival of the clock at the block's registers, as the sign-off
-timer defines them, and not from the clock pin. An input budget is the time that the chip's logic
-may take after that clock edge to deliver the signal at the pin. An output budget is the time left
-to the receiving logic after the block's output has settled at the pin. Every minimum is 0 ns, so
-an input must not change before the clock edge, and an output does not change before it.
+   * - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Skew
+   * - slow
+     - 2.933 ns
+     - 2.563 ns
+     - 3.625 ns
+     - 1.061 ns
+   * - fast
+     - 1.287 ns
+     - 1.133 ns
+     - 1.644 ns
+     - 0.511 ns
+
+The skew of ``cfg_clk`` was 0.032 ns (run 05). Its insertion delay, and that of ``clk`` as the
+timing models give it, are in the clock pin table under `Port timing`_.
+
+The port budgets count from the mean arrival. A chip that times its own registers against these
+budgets must deliver ``clk`` to them about that much later than to the block's ``clk`` pin, that is
+about 2.9 ns at the slow corner and 1.3 ns at the fast one (run 05). The memory controller's
+registers in the notch are the ones this matters for, since their budgets are the tightest.
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+``clk`` drives the register tree and a separate early branch to the clock pins of the five SRAMs.
+The plan puts that branch about 1.0 ns ahead of the registers' mean arrival at the slow corner,
+because the banks' clock-to-output is long and their input holds are large. In run 05 the lead
+came out at 0.707 to 0.765 ns at the slow corner and 0.382 to 0.404 ns at the fast one, and setup
+and hold at the SRAMs passed. The branch is internal and changes nothing at the ports.
+
+Port timing
+-----------
+
+Budgets
+~~~~~~~
+
+These are the port budgets of the specification. They count from the mean arrival of the clock at
+the block's registers, as the sign-off timer defines them, and not from the clock pin. An input
+budget is the time that the chip's logic may take after that clock edge to deliver the signal at
+the pin. An output budget is the time left to the receiving logic after the block's output has
+settled at the pin. Every minimum is 0 ns, so an input must not change before the clock edge, and
+an output does not change before it.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +296,7 @@ an input must not change before the clock edge, and an output does not change be
      - ``cfg_clk``
      - 16.667 ns (50%)
      - 16.667 ns (50%)
-   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, functional mode
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, functional mode
      - ``clk``
      - 4.167 ns (50%)
      - 4.167 ns (50%)
@@ -299,6 +311,9 @@ an input must not change before the clock edge, and an output does not change be
 
 The pixel stream gets the larger input budget because the capture block sits across the die. The
 tile and record streams get the smaller ones because the memory controller abuts the notch.
+``scan_en`` and ``test_mode`` are held at 0 in the functional mode and at 1 in scan shift, so
+neither mode times them. They change only on entering and leaving shift, under the 25 MHz test
+clocks, and the flow builds and repairs their trees for an arrival within 20 ns of the ``clk`` edge.
 
 In the block's timing every input is driven by an ``sg13g2_buf_4`` and every output is loaded with
 10 fF, with a fanout limit of 8. A chip that drives a pin more weakly or loads it more heavily
@@ -307,11 +322,178 @@ should be timed on the Liberty models, which carry the pins' own capacitances an
 Every functional output comes from a flip-flop, and every functional input is registered at the
 boundary except ``rec_out_ready``. That pin drives the load enables of the record output stage
 through a buffer tree of about 160 loads, so its 2.9 ns must be kept. There is no combinational
-path from an input to an output.
+path from an input to an output, and the models hold no such arc.
 
 The reset pins are asynchronous. Inside the block every path from ``rst_n`` and ``cfg_rst_n`` is
 bounded to 8.333 ns. Removal is not checked at the pins, because the release is timed at the reset
 synchronizers.
+
+Figures of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables between the two markers below are written by ``make port-timing`` from the Liberty
+models and the functional constraints in the views folder, and are replaced whenever it runs.
+The figures now there come from run 05 (commit da6f831) and will be regenerated from the release
+run.
+
+.. port-timing: begin
+
+The figures below are read from the Liberty models of run 05 (commit da6f831), at the corners slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each cell gives the slow / typical
+/ fast figures in ns. Setup and hold are the worst pin of the row, and clock to output is read at
+the load that the block's constraints put on the pin (10 fF). The budgets are the maximum port
+delays of the functional constraints written with these views. Every minimum port delay there is 0
+ns. A figure that the model does not give is marked --.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 16 20 20
+
+   * - Inputs
+     - Clock
+     - Budget, ns
+     - Setup (slow / typical / fast)
+     - Hold (slow / typical / fast)
+   * - ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data[15:0]``
+     - ``clk``
+     - 4.2
+     - -0.291 / -0.258 / -0.229
+     - 0.682 / 0.508 / 0.404
+   * - ``tile_valid``, ``tile_data[63:0]``
+     - ``clk``
+     - 2.9
+     - 0.190 / 0.019 / -0.053
+     - 1.176 / 0.854 / 0.628
+   * - ``rec_in_valid``, ``rec_in_data[79:0]``
+     - ``clk``
+     - 2.9
+     - -0.262 / -0.250 / -0.229
+     - 0.776 / 0.556 / 0.407
+   * - ``rec_out_ready``
+     - ``clk``
+     - 2.9
+     - 1.435 / 0.802 / 0.453
+     - 1.046 / 0.751 / 0.576
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - ``cfg_clk``
+     - 16.6665
+     - 0.301 / 0.159 / 0.082
+     - 0.006 / 0.023 / 0.020
+   * - ``rst_n``
+     - ``clk``
+     - none, asynchronous
+     - 1.757 / 0.957 / 0.504
+     - -- / -- / --
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - none, asynchronous
+     - 0.798 / 0.477 / 0.282
+     - -- / -- / --
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 4.1665
+     - 6.669 / 3.853 / 2.230
+     - 0.857 / 0.671 / 0.554
+   * - ``scan_en``, ``test_mode``
+     - ``cfg_clk``
+     - none on ``cfg_clk``
+     - 6.979 / 4.088 / 2.419
+     - 0.432 / 0.293 / 0.204
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - 4.1665
+     - -0.567 / -0.468 / -0.384
+     - 1.626 / 1.087 / 0.765
+   * - ``scan_in[8]``
+     - ``cfg_clk``
+     - 16.6665
+     - -0.236 / -0.167 / -0.143
+     - 0.362 / 0.244 / 0.191
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 16 20 20
+
+   * - Outputs
+     - Clock
+     - Budget, ns
+     - Clock to output, fastest pin (slow / typical / fast)
+     - Clock to output, slowest pin (slow / typical / fast)
+   * - ``tile_ready``
+     - ``clk``
+     - 3.3
+     - 4.166 / 2.674 / 1.828
+     - 4.292 / 2.758 / 1.874
+   * - ``rec_in_ready``
+     - ``clk``
+     - 3.3
+     - 3.294 / 2.126 / 1.470
+     - 3.365 / 2.171 / 1.496
+   * - ``rec_out_valid``, ``rec_out_data[79:0]``
+     - ``clk``
+     - 3.3
+     - 2.946 / 1.909 / 1.309
+     - 3.667 / 2.352 / 1.604
+   * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata[31:0]``
+     - ``cfg_clk``
+     - 16.6665
+     - 1.309 / 0.828 / 0.568
+     - 1.622 / 1.014 / 0.671
+   * - ``scan_out[7:0]``
+     - ``clk``
+     - 4.1665
+     - 3.189 / 2.057 / 1.411
+     - 3.916 / 2.492 / 1.680
+   * - ``scan_out[8]``
+     - ``cfg_clk``
+     - 16.6665
+     - 1.362 / 0.865 / 0.583
+     - 1.373 / 0.872 / 0.586
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Clock pin
+     - Capacitance, fF (slow / typical / fast)
+     - Insertion delay, earliest sink (slow / typical / fast)
+     - Insertion delay, latest sink (slow / typical / fast)
+   * - ``clk``
+     - 208.4 / 198.2 / 189.1
+     - 1.786 / 1.111 / 0.751
+     - 3.394 / 2.276 / 1.584
+   * - ``cfg_clk``
+     - 49.2 / 50.3 / 52.1
+     - 0.746 / 0.483 / 0.329
+     - 0.850 / 0.554 / 0.379
+
+.. port-timing: end
+
+The models count from the block's clock pin, with the block's own clock tree inside every arc,
+while the budgets count from the mean arrival at the registers. With ``T`` the period and ``L``
+the mean arrival (for ``clk`` in run 05, 2.933 ns at slow and 1.287 ns at fast), an input keeps its
+budget ``B`` when its setup is at most ``T - L - B`` and its hold at most ``L``. An output keeps its
+budget when its clock to output is at most ``T + L - B``. For example, the pixel inputs at the slow
+corner may arrive up to 8.333 + 0.291 = 8.624 ns after the ``clk`` edge at the pin, and their
+budget puts them at 2.933 + 4.2 = 7.133 ns, which leaves 1.49 ns before uncertainty.
+
+OpenSTA writes the models with the constraints' port delays, loads and derates set aside, and the
+setup and hold figures contain no clock uncertainty. The chip's own timing run adds both. The models
+carry one clock-to-output arc for each output, from the late path, so the fastest-pin column is the
+smallest late figure of the group and not a bound for hold at the receiver. For that bound we use
+the budgets' 0 ns minimum, which keeps every output unchanged until the mean clock arrival at the
+block's registers. The insertion delays of the clock pins are the earliest and the latest clock
+pin that the tree reaches, without derate, so they bracket the register mean above.
+
+The rows of ``scan_en`` and ``test_mode`` come from the run 05 constraints, which still timed the
+two controls in the functional mode as multicycle paths. The current constraints hold them at 0
+there, so the release models may carry no arc for them.
+
+Every figure rests on the kit's characterized SRAM models at the corner of the cells, except at the
+fast corner, where the kit gives its SRAMs only at 1.32 V and -55 C (``fast_1p32V_m55C``). The fast
+figures therefore combine cells at -40 C with SRAMs at -55 C. No port meets an SRAM directly, since
+every port meets a flip-flop, so the SRAM models enter these figures only through the load of the
+SRAM clock pins on the clock tree. No figure here rests on an abstract or typical-only SRAM model.
 
 Resets
 ------
@@ -320,30 +502,58 @@ Resets
 may be asserted asynchronously at any time, and are released through a two-flop reset synchronizer
 in their own clock. The chip can drive them from an unsynchronized source.
 
-Each reset must be held low for at least 4 cycles of its own clock, and when both are asserted
-together, for at least 4 ``cfg_clk`` cycles. The lengths count cycles of a running clock, so both
-clocks must run while their resets are low.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-Either reset may be asserted alone, also in the middle of traffic. No port accepts a transfer while
-the logic behind it is in reset. During a core reset ``tile_ready``, ``rec_in_ready`` and
-``rec_out_valid`` are low and no register transfer is acknowledged. A core reset also clears
-``CTRL``, so the host sets ``WARP_EN`` again and the frame store starts the warp frame from tile 0.
-What each reset does to a transfer in progress, and what happens in the first cycle after a
-release, is given in the Naktong-RSE interface, section Resets.
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+   * - ``cfg_rst_n`` alone
+     - 4 ``cfg_clk`` cycles
+   * - Both together
+     - 4 ``cfg_clk`` cycles, both held low throughout
+
+The lengths count cycles of a running clock, so both clocks must run while their resets are low.
+There is no required order. Either reset may be asserted alone, also in the middle of traffic, and
+the two may be released in either order. No port accepts a transfer while the logic behind it is in
+reset. During a core reset ``tile_ready``, ``rec_in_ready`` and ``rec_out_valid`` are low and no
+register transfer is acknowledged. A core reset also clears ``CTRL``, so the host sets ``WARP_EN``
+again and the frame store starts the warp frame from tile 0. What each reset does to a transfer in
+progress, and what happens in the first cycle after a release, is given in the Naktong-RSE
+interface, section Resets.
 
 Scan
 ----
 
-Scan is full, with nine chains. Chains 0 to 7 hold the ``clk`` flip-flops and chain 8 the
-``cfg_clk`` flip-flops, so no chain mixes clocks. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``, and both ends are buffered next to their pins on the west edge. The chains are
-stitched by location after placement, so their lengths and order follow each run. The SRAMs are not
-on the chains, and their BIST pins are tied inactive inside the block.
+Scan is full, with nine chains stitched by location after placement. Chains 0 to 7 hold the
+``clk`` flip-flops and chain 8 the ``cfg_clk`` flip-flops, so no chain mixes clocks. Chain ``i``
+runs from ``scan_in[i]`` to ``scan_out[i]``, and both ends are buffered next to their pins on the
+west edge. Every flip-flop shifts on the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Length (run 05)
+   * - 0 to 7
+     - ``clk``
+     - 1,059 or 1,060 flip-flops each, 8,478 in all
+   * - 8
+     - ``cfg_clk``
+     - 83 flip-flops
+
+The lengths and order follow each run's stitching. At the 25 MHz shift rate one load of the longest
+chain takes 1,060 cycles, or 42.4 us.
 
 In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` high. ``scan_en``
 selects the scan input of every flip-flop and opens every clock gate through its test enable.
-``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flip-flops directly
-and must be held high while shifting.
+``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flip-flops directly.
+The constraints cover the functional mode and scan shift. A capture cycle, with ``scan_en`` low and
+``test_mode`` high, is not a mode of its own in them.
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +578,137 @@ and must be held high while shifting.
      - Functional resets.
      - Held high.
 
+SRAMs
+-----
+
+The block holds five kit SRAMs, each behind a wrapper of its own. The star table is one
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` and the window banks are four
+``RM_IHPSG13_2P_512x32_c2_bm_bist``. None of their pins reaches a port of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - SRAM pins
+     - Connection
+   * - ``A_DLY``, ``B_DLY``
+     - Tied to 1, as the kit's datasheet requires.
+   * - ``*_BIST_EN``
+     - Tied to 0, which selects the functional pins.
+   * - ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``,
+       ``*_BIST_DIN``, ``*_BIST_BM``
+     - Tied to 0.
+   * - Bank port A
+     - Write only. ``A_REN`` is tied to 0, ``A_BM`` to all ones, and ``A_DOUT`` is left open.
+   * - Bank port B
+     - Read only. ``B_WEN``, ``B_DIN`` and ``B_BM`` are tied to 0.
+   * - Star table port A
+     - Read and write, with ``A_REN`` the inverse of ``A_WEN`` and the bit mask from the logic.
+
+The SRAMs are on no scan chain and their BIST is not brought out, so the chip has no direct test
+access to them. The star table can be written and read back through the register port
+(``STAR_LO`` and ``STAR_HI``), and the banks can be exercised only through the tile stream and the
+warp. The SRAMs' contents are undefined after power-up and are kept through both resets.
+
+Hand-off views
+--------------
+
+The views are built by make. Both targets first run the flow from synthesis to ``make final``,
+which writes the final database and its DEF (``build/rse/final.def``). A stage whose inputs have
+not changed since its last run is skipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 40
+
+   * - View
+     - Target
+     - File
+     - How it is made
+   * - Layout (GDS)
+     - ``make gds``
+     - ``build/rse/final.gds``
+     - KLayout streams the final DEF with the kit's cell and SRAM layouts.
+   * - Abstract (LEF)
+     - ``make views``
+     - ``build/rse/views/rse.lef``
+     - OpenROAD's abstract writer covers every occupied layer, and the obstructions are then cut
+       back from the notch.
+   * - Timing models (Liberty)
+     - ``make views``
+     - ``rse_slow.lib``, ``rse_typical.lib`` and ``rse_fast.lib`` in ``build/rse/views``
+     - OpenSTA's model writer on the final database with that corner's SPEF and the functional
+       constraints, one corner a session.
+   * - Parasitics (SPEF)
+     - ``make views``
+     - ``rse_slow.spef``, ``rse_typical.spef`` and ``rse_fast.spef`` in ``build/rse/views``
+     - OpenRCX with the kit's pattern rules, with the capacitance scaled for the corner.
+   * - Netlists (Verilog)
+     - ``make views``
+     - ``rse.v`` and ``rse_physical.v`` in ``build/rse/views``
+     - Written from the final database.
+   * - Constraints (SDC)
+     - ``make views``
+     - ``rse_func.sdc`` and ``rse_shift.sdc`` in ``build/rse/views``
+     - Each mode's constraints as OpenSTA read them on the final database, in a session of its
+       own.
+
+The GDS needs no other layout. Its top cell is ``rse``. It contains filler cells but no metal
+fill, so the chip's fill step must cover the block as well.
+
+``rse.v`` is the routed block without filler cells and without supply connections, for gate-level
+simulation. ``rse_physical.v`` has every cell and the supply connections, for a chip LVS or a
+power-aware netlist. Both instantiate kit cells and the SRAM macros, so a simulation needs the
+kit's cell and SRAM models.
+
+The Liberty models and the SPEF come from the routed block, one corner at a time. With several
+corners loaded in one session, the fast corner's model got the slow corner's clock to output, which
+hid hold misses at the top, so each corner gets a session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - SPEF
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - capacitance times 1.12
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - capacitance as extracted
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - capacitance times 0.88
+
+Each session extracts the routed database once with the kit's pattern rules for OpenRCX, which are
+nominal, and writes the corner's SPEF with its capacitance unit scaled as in the table. Resistance
+is left as extracted. These are the factors of sign-off's own parasitics. The kit characterizes its
+SRAMs' fast corner at -55 C only, so that view is used beside the cells at -40 C. The block is
+closed at the slow and fast corners, and the typical views serve typical timing only. The models
+carry no power data, so the chip's power budget takes the 56.0 mW of run 05 given under `IR drop`_.
+
+Each model is a cell ``rse`` in a library named after its corner (``rse_slow`` and so on). The
+SDC's driving cells and the clock source latency are left out of the models, so every arc starts at
+a pin of the block and the block's own clock tree is inside the setup, hold and clock-to-output
+arcs. The clock pins carry the tree's insertion delay as clock tree path arcs. A chip timing run on
+the models therefore checks the actual margins at the ports rather than the budgets.
+
+The abstract's pins are the signal pins of the pin table and the TopMetal1 straps as ``VDD`` and
+``VSS``. Its obstructions are described under `Blockages and the abstract`_.
+
 State of closure
 ----------------
 
-The figures in these notes are the limits that the block is closed to, not measured results. The
-run records in ``runs/`` and the README give the current state of the block, including which
-targets are met and whether it is signed off.
+The budgets and limits in these notes are what the block is closed to. Run 05 built every view and
+ran the whole sign-off, with the verdict SIGNOFF OPEN. Setup held in both modes at every corner.
+Hold missed by up to 22 ps at 4 endpoints at the fast corner, inside the loader near the tile pins.
+The port registers' skew missed its limit at the slow corner (0.586 ns against 0.5 ns), the clock
+pins' slew at the typical corner, and slew and capacitance at a few long nets. The README gives the
+current state, including which targets are met and whether the block is signed off, and the
+release run will replace the run 05 views and the figures above.
