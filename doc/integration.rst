@@ -25,8 +25,7 @@ corner lies at (1,451.52, 725.76). The L itself covers 3.160 mm2 (run 05).
 The memory controller may abut both inner edges of the notch. Nothing of the block lies in the
 notch, neither cells nor wires nor straps. Its cells stand back 11.52 um from the notch's west edge
 and 11.34 um from its south edge, and its wires and pins run up to the edges. Over the rest of the
-L, chip
-signals can cross the block only on TopMetal2, between the straps of the chip grid.
+L, chip signals can cross the block only on TopMetal2, between the straps of the chip grid.
 
 How the size is derived
 ~~~~~~~~~~~~~~~~~~~~~~~
