@@ -35,75 +35,54 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Registers far from their tree buffer
-# The tree builder drives the registers of a small gated branch straight from its H-tree buffers,
-# which can stand far from them (run 05: 568 registers more than 400 um from the buffer that
-# drove them, up to 1,428 um, most of them in the centroid's holding slots). Registers more than
-# 80 um from their driver get buffers of their own, one for each group of at most 8 in a 60 um
-# square, placed among them; the wire from the tree buffer then carries one load a group.
-set near_master [[ord::get_db] findMaster sg13g2_buf_8]
-set near_limit [expr {80 * $dbu}]
-set near_square [expr {60 * $dbu}]
-set near_groups {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+# Leaf buffers among their registers
+# The tree builder clusters the sinks of a net only above 200 of them, so every gated branch of
+# fewer registers is an H-tree whose last buffers stand on the tree's grid points and drive their
+# registers from there (run 05: 1,690 registers more than 150 um from the buffer that drove them,
+# up to 1,428 um, most of them in the centroid's holding slots). Each buffer that drives registers
+# alone is moved to the centre of its registers, so that the long wire carries one load from the
+# level above instead of eight to the clock pins.
+set moved 0
+set register_distance 0.0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   }
-  set driver_inst [$driver getInst]
-  if {![string match clkbuf_* [$driver_inst getName]] ||
-      ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+  set sinks {}
+  set only_registers 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
+      set only_registers 0
+      break
+    }
+    lappend sinks [$iterm getInst]
+  }
+  if {!$only_registers || ![llength $sinks]} {
     continue
   }
-  lassign [$driver_inst getLocation] driver_x driver_y
-  set buckets [dict create]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {![$iterm isInputSignal] || [$master isBlock] ||
-        [regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $near_limit} {
-      continue
-    }
-    dict lappend buckets [list [expr {$x / $near_square}] [expr {$y / $near_square}]] [list $x $y $iterm]
-  }
-  dict for {key sinks} $buckets {
-    set sinks [lsort -integer -index 0 $sinks]
-    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
-      lappend near_groups [list $net [lrange $sinks $first [expr {$first + 7}]]]
-    }
-  }
-}
-set near_registers 0
-set index 0
-foreach group $near_groups {
-  lassign $group net sinks
   set x 0.0
   set y 0.0
   foreach sink $sinks {
-    set x [expr {$x + [lindex $sink 0] / double([llength $sinks])}]
-    set y [expr {$y + [lindex $sink 1] / double([llength $sinks])}]
+    set box [$sink getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
   }
-  set name clkbuf_near_$index
-  set inst [odb::dbInst_create $block $near_master $name]
+  lassign [$inst getLocation] buffer_x buffer_y
+  set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+  if {$distance < 50 * $dbu} {
+    continue
+  }
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  foreach sink $sinks {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
-  incr near_registers [llength $sinks]
-  incr index
+  incr moved
+  set register_distance [expr {$register_distance + $distance / $dbu}]
 }
-puts "cts: [llength $near_groups] buffers among $near_registers registers that stood more than 80 um from their tree buffer"
+puts [format "cts: %d leaf buffers moved to the centre of their registers, %.0f um on average" \
+  $moved [expr {$moved ? $register_distance / $moved : 0}]]
+detailed_placement
 
 # Ungated registers against gated ones
 # The tree builder treats each clock gate as a macro and pads the branch of the ungated registers
@@ -224,10 +203,10 @@ puts "cts: [llength $chain] single-load buffers head the ungated branch: [lmap i
 
 # Each timing update of the whole tree takes minutes, so the number of buffers to take out is set
 # from one reading: the lateness over the chain's mean delay per buffer, rounded down. Wires
-# estimated from placement read the ungated branch 0.5 ns earlier against the gated ones than the
-# routed and extracted tree does (run 04: 0.28 ns here, 0.77 ns extracted), so the target is the
-# ungated registers 0.5 ns early by this estimate.
-set routed_offset -0.5e-9
+# estimated from placement read the ungated branch 0.25 ns earlier against the gated ones than the
+# routed tree does with the kit's pattern rules (run 05: -0.19 ns here, +0.07 ns at sign-off), so
+# the target is the ungated registers 0.25 ns early by this estimate.
+set routed_offset -0.25e-9
 estimate_parasitics -placement
 proc group_difference {} {
   set arrivals [register_arrivals]
@@ -262,6 +241,90 @@ foreach inst [lrange $chain 0 [expr {$removed - 1}]] {
 estimate_parasitics -placement
 puts [format "cts: ungated registers later than gated ones by %.3f ns (slow) after the chain was shortened" \
   [expr {[group_difference] * 1e9}]]
+
+# Gated branches against the mean
+# Each gate's branch is balanced by the tree builder's own delay model, and the branches came out
+# up to 0.76 ns apart at the slow corner once routed (run 05: 2.65 ns at the solve's sums, 3.41 ns
+# at a holding slot). A gate whose registers arrive more than 0.1 ns before the mean of all
+# registers gets buffers at its clock input for the difference, in three rounds, each sized by the
+# delay that the buffers of the round before gave.
+proc clock_gate_of {iterm} {
+  while {[set driver [clock_driver $iterm]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return NULL
+    }
+    set iterm [$inst findITerm A]
+  }
+  return NULL
+}
+set gate_pins [dict create]
+foreach pair $register_clock_pins {
+  lassign $pair name iterm
+  set gate [clock_gate_of $iterm]
+  if {$gate ne "NULL"} {
+    dict lappend gate_pins [$gate getName] $name
+  }
+}
+proc gate_means {} {
+  set arrivals [register_arrivals]
+  set total 0.0
+  dict for {name time} $arrivals {
+    set total [expr {$total + $time}]
+  }
+  set means [dict create all [expr {$total / [dict size $arrivals]}]]
+  dict for {gate names} $::gate_pins {
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [dict get $arrivals $name]}]
+    }
+    dict set means $gate [expr {$sum / [llength $names]}]
+  }
+  return $means
+}
+set gate_buffer_delay 0.1e-9
+set gate_buffers [dict create]
+set means [gate_means]
+for {set round 0} {$round < 3} {incr round} {
+  set target [dict get $means all]
+  set added [dict create]
+  dict for {gate names} $gate_pins {
+    set early [expr {$target - [dict get $means $gate]}]
+    set count [expr {int(round($early / $gate_buffer_delay))}]
+    if {$early < 0.1e-9 || $count < 1} {
+      continue
+    }
+    set location [lmap value [[$block findInst $gate] getLocation] {expr {double($value) / $dbu}}]
+    for {set k 0} {$k < $count} {incr k} {
+      set index [dict size $gate_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $gate/CLK] -location $location \
+        -buffer_name clock_gate_delay_$index -net_name clock_gate_delay_$index
+      dict set gate_buffers $index $gate
+    }
+    dict set added $gate $count
+  }
+  if {![dict size $added]} {
+    break
+  }
+  estimate_parasitics -placement
+  set before $means
+  set means [gate_means]
+  set gained 0.0
+  set buffers 0
+  dict for {gate count} $added {
+    set gained [expr {$gained + [dict get $means $gate] - [dict get $before $gate]}]
+    incr buffers $count
+  }
+  set gate_buffer_delay [expr {max(0.02e-9, $gained / $buffers)}]
+  puts [format "cts: round %d, %d buffers ahead of %d gates, %.3f ns a buffer" $round $buffers \
+    [dict size $added] [expr {$gate_buffer_delay * 1e9}]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Early SRAM branch
 # Each SRAM gets a buffer chain from the port, first along the west side to the height of its
