@@ -1,9 +1,9 @@
 """Writes the bench vectors in tests/cases/ from the reference model."""
 
+import argparse
 import math
 import os
 import random
-import sys
 
 import rse_model as m
 
@@ -185,8 +185,8 @@ class Script:
         self.read(m.ADDR_SKIP_COUNT)
         self.check_table()
 
-    def save(self):
-        folder = os.path.join(CASES_DIR, self.name)
+    def save(self, root):
+        folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         for name in os.listdir(folder):
             os.remove(os.path.join(folder, name))
@@ -812,18 +812,52 @@ def case_limits():
     return script
 
 
-CASES = (case_workload, case_warp_edges, case_allocator, case_solve_r4, case_solve_degenerate, case_regs, case_limits)
+def case_writeback():
+    script = Script("writeback", "Write-back of four VALID entries at the end of the table after a frame of one pixel.")
+    rse = script.rse
+    script.write(m.ADDR_IRQ_EN, m.STATUS_SOLVE_DONE)
+
+    # Every entry predicts its own window, and none of them equals an old origin, so the bench
+    # can tell an old word, a new word and a word written to the wrong entry apart.
+    script.comment("entries 60 to 63 VALID, not ACTIVE, with origins that the solve replaces")
+    positions = [(100, 200), (300, 50), (1000, 700), (2000, 3000)]
+    entries = {}
+    for k, (x, y) in enumerate(positions):
+        entries[60 + k] = (16 * x, 16 * y, m.star_hi(11 + k, 22 + k, active=False))
+    script.init_table(entries)
+
+    script.comment("no centroid, so the solve keeps the identity and writes every VALID entry back")
+    script.write(m.ADDR_CTRL, m.CTRL_CENT_EN)
+    script.solved_frame([[1000]], MIN_LINE_PERIOD, lead=200)
+    assert rse.last_fit[0] == m.STATUS_SOLVE_FEW
+    script.read(m.ADDR_STATUS)
+    script.check_table()
+    script.write(m.ADDR_CTRL, 0)
+    return script
 
 
-def main(names):
-    for case in CASES:
-        name = case.__name__[len("case_"):]
-        if names and name not in names:
+CASES = (case_workload, case_warp_edges, case_allocator, case_solve_r4, case_solve_degenerate, case_regs, case_limits,
+         case_writeback)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="cases to write, all of them if none is given")
+    parser.add_argument("--out", default=CASES_DIR, help="folder for the case folders (default tests/cases)")
+    args = parser.parse_args()
+
+    known = [case.__name__[len("case_"):] for case in CASES]
+    unknown = sorted(set(args.cases) - set(known))
+    if unknown:
+        parser.error("no case named %s" % ", ".join(unknown))
+
+    for name, case in zip(known, CASES):
+        if args.cases and name not in args.cases:
             continue
-        summary = case().save()
+        summary = case().save(args.out)
         print("%(name)-17s %(commands)5d commands %(pix)8d pix %(tiles)6d beats %(records)6d records  "
               "about %(cycles)d cycles" % summary)
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    main()
