@@ -157,6 +157,20 @@ check-xprop:
 check-scan: final
 	bash scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
 
+# Reference model against the vectors: its own checks, then every case regenerated into the build
+# folder and compared file by file with CASES. A case that the model no longer gives, or gives
+# differently, fails the target.
+.PHONY: check-model
+CASES ?= tests/cases
+MODEL_CASES ?= $(BUILD)/model_cases
+
+check-model:
+	python3 model/check_model.py
+	rm -rf $(MODEL_CASES)
+	python3 model/gen_vectors.py --out $(MODEL_CASES)
+	diff -r -x README.rst $(CASES) $(MODEL_CASES) > $(MODEL_CASES).diff || { head -20 $(MODEL_CASES).diff; echo "check-model: $(CASES) differs from the model" >&2; exit 1; }
+	@echo "check-model: every case in $(CASES) matches the model"
+
 # The same targets on the routed block
 check-routed-floorplan: final
 	DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
