@@ -490,8 +490,14 @@ def case_allocator():
         layout[48 + k] = (4 + 15 * k, 16)
     for k in range(m.SLOTS + 1):
         layout[30 + k] = (2 + 13 * k, 40)
+
+    # The last window on rows 16-31 takes the highest slot. Its star is faint, so S0 is a few
+    # hundred and a small error in that slot's row sums moves the centroid.
+    faint = 48 + m.SLOTS - 1
     for index, (x0, y0) in layout.items():
         u, v, star = star_at_window(x0, y0, rng, true_transform)
+        if index == faint:
+            star = (star[0], star[1], 30)
         entries[index] = (u, v, m.star_hi(x0, y0))
         stars.append(star)
     script.init_table(entries)
