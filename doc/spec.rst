@@ -416,3 +416,104 @@ they stand there. The runs of the first full pass to GDS (runs 04 and 05) asked 
 the RTL; their fixes were in the flow. Line and branch coverage over all bench runs is 100% and
 100%, and joins continuous integration from the freeze on. A later change to the RTL needs a
 reason from a report, a review or a failing test, and is made as an ECO.
+
+Test plan
+---------
+
+The self-checking testbench ``tb/rse_tb.sv`` drives the ports from the model's vectors in
+``tests/cases/`` and compares every record, register read and star table word bit for bit. Each
+run of ``design.json`` is one test. The two ``resets`` runs (seeds 1 and 2, each from a random
+start of every variable) hold the reset tests below, and ``stalls`` adds both resets between its
+two cases. ``make check-model`` regenerates every case from the model and compares it with the
+committed one, so the vectors and the model cannot drift apart.
+
+Resets
+~~~~~~
+
+Each reset case of the requirements is covered as follows. The task names are those of the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Test
+   * - ``rst_n`` alone in mid-traffic
+     - ``case_with_resets`` (kind 0) asserts the core reset during a read of ``CTRL`` while the
+       workload's tiles and records are streaming. ``writeback_reset_sweep`` asserts it in
+       every cycle of a solve and its write-back.
+   * - ``cfg_rst_n`` alone in mid-traffic
+     - ``case_with_resets`` (kind 0) asserts the register port reset during a read of ``ID``. The
+       streams go on, and every record up to the later core reset must be bit-exact.
+   * - Both in mid-traffic
+     - ``case_with_resets`` (kind 1), during a write of ``BACKGROUND`` with the workload streaming.
+   * - Access in the first cycle after ``rst_n``
+     - ``case_after_core_reset`` presents the tile beats and records of ``warp_edges`` from the
+       first cycle after the release. ``access_after_core_reset`` raises a register request at
+       the first ``cfg_clk`` edge after the release, at four phases of ``clk``, and the start of
+       seed 2 reads ``ID`` there too.
+   * - Access in the first cycle after ``cfg_rst_n``
+     - ``cfg_reset_in_transfer`` raises a request in the first ``cfg_clk`` cycle after every
+       release of its sweep.
+   * - Access in the first cycle after both
+     - The start of seed 1 reads ``ID`` in the first ``cfg_clk`` cycle after the release, and so
+       do ``cfg_reset_in_transfer`` with both resets and ``test_mode_resets``.
+   * - Minimum lengths together, from a random start
+     - Seed 1 of ``resets``: both resets for 4 ``cfg_clk`` cycles after 40 cycles of random inputs
+       from the random start, then every register's reset value.
+   * - Minimum length of each alone, from a random start
+     - Seed 2 of ``resets``: ``cfg_rst_n`` alone for 4 ``cfg_clk`` cycles, then ``rst_n`` alone
+       for 4 ``clk`` cycles while the core still holds its random state, then every register's
+       reset value.
+   * - A reset in each cycle of a transfer between the clocks
+     - ``core_reset_in_transfer`` puts a core reset of 4 ``clk`` cycles at each of the first 61
+       ``clk`` cycles of a write and of a read. ``cfg_reset_in_transfer`` does the same with the
+       register port reset alone and with both resets, for 4 ``cfg_clk`` cycles. Together they
+       span the request's and the acknowledge's synchronizers in both directions.
+   * - A reset in each cycle of the solve's write-back
+     - ``writeback_reset_sweep`` runs case ``writeback`` once and then resets the core at each
+       ``clk`` cycle from the last pixel of a one-pixel frame up to its interrupt. Afterwards the
+       VALID entries must hold their new origins up to some entry and their old ones after it,
+       the entry before them must be unchanged and ``STATUS`` must read 0. Seed 1 uses the
+       minimum-length reset and seed 2 the test-mode pulse.
+
+Every reset on the register port also runs under the port monitor, which requires ``cfg_ack``,
+``cfg_rdata`` and ``cfg_irq`` low in the reset and in the cycle after it, and every core reset
+requires ``tile_ready``, ``rec_in_ready`` and ``rec_out_valid`` low until the synchronizer has
+released it. The test-mode pulse is not seen by these monitors, and only the table and
+``STATUS`` are checked after it.
+
+The pixel port has no test in the first cycle after ``rst_n``. ``CENT_EN`` is 0 after the reset
+and the synchronizer still holds the core in reset in that cycle, so the pixel is ignored twice
+over and no result at the ports could show that it was taken.
+
+A functional reset always spans at least two ``clk`` edges, because the reset synchronizer holds
+it. A register whose next value comes only from reset logic, as ``write_pending`` takes ``post``,
+is then reloaded at the first of them even without its own reset, and shows nothing at the ports.
+In test mode the reset ports clear the flip-flops directly, and a tester pulses them with the
+clocks stopped, so seed 2 of the write-back sweep stops ``clk`` around a short core reset pulse
+with ``test_mode`` high. This is the only test that sees the write-back's ``write_pending``
+without its reset, as a write of one entry's origin into the next entry.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check draws 30 mutants over the whole design and 20 in control logic. With the
+default draw and with the draw of seed 2 (``--seed 2``) every survivor left is one of the four
+below, and none of them can be seen at the ports. The ``allocator`` case gives the highest slot a
+faint star. With bright stars only, a small error in a slot's row sums was lost in the floor of
+the centroid division.
+
+- The loader's ``column`` counter without its reset is never used before it is cleared, because
+  a reset also clears the beat counter, so the first beat taken after it is a header, and every
+  header clears ``column``.
+- The ``step_left`` copies loaded in every cycle except the accepting one (``accept_header``
+  inverted) keep the same value, because the tile counters advance when a header arrives, so the
+  beats ahead of a header carry the header's own left-column tag.
+- A slot's sum enable forced on whenever its line counter is not 15 (``advance`` stuck at 1 in
+  the ``event_q`` term) clocks the sums in cycles in which ``hit_q``, ``lx_q``, ``sol_q`` and the
+  clears are all 0, so every sum is loaded with its own value and only the clock gate's activity
+  changes.
+- The broadcast copy ``pair_sol`` without its reset is read by a slot only together with
+  ``pair_valid``, which is reset, and ``line_start`` reloads it at the first edge.
