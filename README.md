@@ -98,6 +98,12 @@ simulation, the flow through global placement (`make ci-flow`), the early sign-o
 database (`make ci-early`) and the floorplan check (`make ci-floorplan`), and ends with a line of
 passed and failed steps.
 
+`make check-model` runs the reference model against every vector case. It repeats the model's own
+checks, regenerates each case of `tests/cases/` into `build/rse/model_cases` and fails on any file
+that differs or is missing. After a change to the model, `python3 model/gen_vectors.py` rewrites
+`tests/cases/` in place (case names as arguments write only those), and the vectors are committed
+together with the change.
+
 Flow stages run by make, each from the checkpoint of the one before, and a stage runs again only
 when the content of its inputs changes:
 
