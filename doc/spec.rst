@@ -356,8 +356,15 @@ first stage. ``test_mode`` bypasses the reset synchronizers. ``scan_en`` opens e
 through the gate's test enable (``sg13g2_slgcp_1``). Clock gates serve the pipeline ranks, the idle
 window slots, the solve datapath and the register file.
 
+Both test controls are static within a mode, so the functional constraints hold them at 0 and the
+shift constraints at 1, and neither mode times them. They switch only on entering and leaving shift
+under the 25 MHz test clocks. The flow therefore builds and repairs their trees, and repairs the
+chains' hold, in a pass that reads the shift constraints with both ports released as inputs of
+``clk`` with half its period. No multicycle path remains on them.
+
 The SRAM clock pins are fed by an early branch of the clock tree, about 1.0 ns ahead of the
-flip-flops at the slow corner. The banks' clock-to-output is 6.6 ns at the slow corner and their
+flip-flops at the slow corner once routed. The clock tree stage sets it to 1.3 ns on placement
+estimates, since the routed lead came out 0.32 ns shorter than that estimate (run 05). The banks' clock-to-output is 6.6 ns at the slow corner and their
 input holds are 0.85 to 1.0 ns, so this lead serves both. At the fast corner it shrinks to about
 0.2 to 0.4 ns, so hold buffers are budgeted on every bank input.
 
@@ -373,10 +380,15 @@ The floorplan script derives ``H`` from the synthesized netlist's cell area and 
 figures of each run are in the run records.
 
 The banks are 685.49 by 219.77 um and the star table is 784.48 by 64.36 um. The bank cluster is two
-rows of two banks, with about 40 um between the two upper banks directly below the inner corner of
-the L. It needs ``2*219.77 um`` of banks, a channel of about 140 um for address generation, gather
-and interpolation, and 10 um halos, so ``H/2`` must be at least about 600 um. Its width is
-``2*685.49 + 40 = 1,411 um``.
+rows of two banks, with a gap of 120.96 um between the two banks of each row, centred below the
+inner corner of the L. It needs ``2*219.77 um`` of banks, a channel of about 140 um for address
+generation, gather and interpolation, and 10 um halos, so ``H/2`` must be at least about 600 um.
+Its width is ``2*685.49 + 120.96 = 1,492 um``.
+
+The gap holds 101 um of rows between the halos, and the loader sits in it, on the way from the tile
+pins down to the channel. The first floorplans had a 40 um gap with no rows. The loader then split
+into a part above the upper banks and a part in the channel, its nets crossed a bank, and its
+registers above the banks came out 0.65 ns late in the clock tree (run 05), so the gap was widened.
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +408,8 @@ and interpolation, and 10 um halos, so ``H/2`` must be at least about 600 um. It
      - Clip-and-stack unit and the record skid buffers. Record pins on the notch's south edge,
        east of the cluster.
    * - Notch west edge
-     - Tile stream pins near the inner corner. The loader's first registers sit there and reach the
-       banks through the gap.
+     - Tile stream pins near the inner corner. The loader runs from there through the gap between
+       the banks into the channel.
 
 The banks block Metal1 to Metal4. Traffic between the north-west quarter and the south half passes
 west of the cluster and through the gap, and is kept small by design: only coefficients and status
@@ -411,8 +423,9 @@ on TopMetal2 takes the rest.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd9d535: ``rtl/``, ``design.json`` and the bench in ``tb/`` are as
-they stand there. The runs of the first full pass to GDS (runs 04 and 05) asked for no change to
+The RTL is frozen at commit fd9d535: ``rtl/`` and ``design.json`` are as they stand there. The
+bench in ``tb/`` has since gained tests (the reset sweep over the solve's write-back and each reset
+alone from a random start), which read the same RTL. The runs of the first full pass to GDS (runs 04 and 05) asked for no change to
 the RTL; their fixes were in the flow. Line and branch coverage over all bench runs is 100% and
 100%, and joins continuous integration from the freeze on. A later change to the RTL needs a
 reason from a report, a review or a failing test, and is made as an ECO.
