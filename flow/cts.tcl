@@ -84,6 +84,71 @@ puts [format "cts: %d leaf buffers moved to the centre of their registers, %.0f 
   $moved [expr {$moved ? $register_distance / $moved : 0}]]
 detailed_placement
 
+# Registers on the tree's inner nets
+# A register can be left on a net of the tree that also drives buffers of the level below, so
+# that its clock comes straight from an inner buffer (run 07: one loader register 330 um from its
+# driver, round a bank, at 192 ps of clock-pin slew at the typical corner). Each such register is
+# moved to the nearest leaf net within 100 um that has fewer than 8 loads.
+set leaf_nets {}
+set inner_registers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set registers {}
+  set loads 0
+  set inner 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {[$master isBlock] || [regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
+      set inner 1
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$inner} {
+    lappend inner_registers {*}$registers
+  } elseif {[llength $registers]} {
+    lappend leaf_nets [list $net [$driver getInst] $loads]
+  }
+}
+set reattached 0
+foreach iterm $inner_registers {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance [expr {100 * $dbu}]
+  set index 0
+  foreach leaf $leaf_nets {
+    lassign $leaf net driver count
+    if {$count < 8} {
+      lassign [$driver getLocation] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign [lindex $leaf_nets $best] net driver count
+  $iterm disconnect
+  $iterm connect $net
+  lset leaf_nets $best 2 [expr {$count + 1}]
+  incr reattached
+}
+puts "cts: [llength $inner_registers] registers on inner nets of the tree, $reattached moved to a leaf net"
+
 # Ungated registers against gated ones
 # The tree builder treats each clock gate as a macro and pads the branch of the ungated registers
 # with a chain of delay buffers to match the gated subtrees, by its own delay model. Timed, that
@@ -302,7 +367,7 @@ for {set round 0} {$round < 3} {incr round} {
     for {set k 0} {$k < $count} {incr k} {
       set index [dict size $gate_buffers]
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $gate/CLK] -location $location \
-        -buffer_name clock_gate_delay_$index -net_name clock_gate_delay_$index
+        -buffer_name clock_gate_delay_$index -net_name clock_gate_delayed_$index
       dict set gate_buffers $index $gate
     }
     dict set added $gate $count

@@ -58,10 +58,11 @@ set leaf_buffers 0
 if {$round == 1} {
   # Port buffers
   # Each signal port gets a buffer of its own between the pin and the logic, so that the block's
-  # timing at the port does not depend on the chip's wire. Ports whose net already has a buffer on it
-  # (any cell whose Liberty function is a buffer, delay cells included)
-  # are left as they are, and the clock ports are left to the tree. Run 04 had 39 ports that met
-  # logic directly, most of them register port outputs.
+  # timing at the port does not depend on the chip's wire. A port whose net joins one cell only, a
+  # buffer (any cell whose Liberty function is a buffer, delay cells included), is left as it is,
+  # and the clock ports are left to the tree. Run 04 had 39 ports that met logic directly, most of
+  # them register port outputs. Run 07 counted a net as buffered when any of its cells was a
+  # buffer, which left two ports whose nets also fed logic (tile_ready and rec_out_ready).
   set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
   set port_buffers 0
   foreach bterm [$block getBTerms] {
@@ -69,17 +70,17 @@ if {$round == 1} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk cfg_clk}} {
       continue
     }
-    set buffered 0
     set diodes {}
+    set cells {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$master getName] eq "sg13g2_antennanp"} {
         lappend diodes $iterm
-      } elseif {[[sta::find_liberty_cell [$master getName]] is_buffer]} {
-        set buffered 1
+      } else {
+        lappend cells $master
       }
     }
-    if {$buffered} {
+    if {[llength $cells] == 1 && [[sta::find_liberty_cell [[lindex $cells 0] getName]] is_buffer]} {
       continue
     }
     # The port moves to a net of its own with the buffer and any diode beside the pin.
@@ -282,11 +283,63 @@ if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $port_buf
   exit
 }
 
+# Drivers of the slew and capacitance violations that repair leaves
+# repair_design leaves a few violations on routed nets (run 07: a buf_1 that drove an SRAM data pin
+# round its bank, 1.18 ns against 0.60 ns at the slow corner). The driver of each is sized up to the
+# largest variant of its cell up to drive 8.
+proc size_up_violators {} {
+  tee -quiet -variable log {report_check_types -max_slew -max_capacitance -violators}
+  set resized 0
+  foreach line [split $log \n] {
+    if {![string match {*(VIOLATED)*} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      error "eco: cannot read the violation line '$line'"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: $name is a port or was not found, left to the port buffers"
+      continue
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $candidate direction] eq "output"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: no driver on the net of $name"
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} {
+      puts "eco: $name is driven by $master, which has no larger variant"
+      continue
+    }
+    set larger ""
+    foreach drive {2 4 8} {
+      if {$drive > $size && [get_lib_cells -quiet */${family}_$drive] ne ""} {
+        set larger ${family}_$drive
+      }
+    }
+    if {$larger eq ""} {
+      puts "eco: $name is driven by $master, which has no larger variant"
+      continue
+    }
+    puts "eco: [get_full_name $cell] sized from $master to $larger for $name"
+    replace_cell [get_full_name $cell] $larger
+    incr resized
+  }
+  return $resized
+}
+
 # Electrical repair first, with the flow's limits 10% inside sign-off's, then setup and hold. The
 # hold margin of 0.05 ns at the fast corner covers the difference between this round's mix of
 # extracted and estimated parasitics and sign-off's extraction (run 05: the flow read +0.015 ns
 # where sign-off read -0.022 ns).
 repair_design -slew_margin 10 -cap_margin 10
+size_up_violators
 repair_timing -setup_margin 0.03 -hold_margin 0.05 -repair_tns 100 -verbose
 repair_shift_mode 0.05
 place_and_route_changes
