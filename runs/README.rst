@@ -65,3 +65,21 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
      - 1.32 (sign-off's cell area)
      - ``05_first_full_pass.rst``
+   * - 06
+     - clock tree (stopped); two trials of the tree stage to global route
+     - -0.206 after the tree, -0.061 at global route (trials)
+     - -0.09 at global route (trial A)
+     - +0.074 slow, -0.004 fast at global route (trial A)
+     - 0
+     - not routed
+     - not read
+     - ``06_bank_gap_and_clock_leaves.rst``
+   * - 07
+     - GDS, views and a whole sign-off run from an empty build folder
+     - +0.438 (sign-off), +0.291 (flow's extraction after the ECO)
+     - 0.00
+     - +0.142 slow, +0.075 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
+     - 1.30 (sign-off's cell area)
+     - ``07_clean_pass.rst``
