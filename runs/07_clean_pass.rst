@@ -110,6 +110,11 @@ The routed clock (own script on the final views, slow): mean 3.012 ns, 2.705 to 
     eco round 2 slow: worst setup slack 0.291 ns, worst hold slack 0.086 ns
     eco round 2 fast: worst setup slack 3.019 ns, worst hold slack 0.047 ns
 
+Sign-off's worst setup path at the slow corner runs from the loader's ``arrival_beat[4]`` to the
+register file's ``xfer_rdata[9]`` (+0.438 ns), a status read that crosses from the bank gap to the
+register file in the south-west; the worst hold path at the fast corner is between two stages of the
+clip unit, ``w4_record[22]`` to ``w5_record[22]`` (+0.075 ns).
+
 The flow extracts the routed block once a session and scales the capacitance unit of each
 corner's SPEF by 1.12, 1.0 and 0.88, as sign-off's own parasitics do. Sign-off read the fast
 corner's hold at +0.075 ns where the flow's last round read +0.047 ns.
