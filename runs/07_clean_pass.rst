@@ -119,6 +119,30 @@ The flow extracts the routed block once a session and scales the capacitance uni
 corner's SPEF by 1.12, 1.0 and 0.88, as sign-off's own parasitics do. Sign-off read the fast
 corner's hold at +0.075 ns where the flow's last round read +0.047 ns.
 
+``scripts/hold_endpoints.tcl`` read the 768 worst hold endpoints at the fast corner on the final
+database twice, once with the flow's SPEF and once with sign-off's, in the same session setup. The
+difference (flow minus sign-off) over the endpoints both lists share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fast corner hold, flow minus sign-off
+     - Run 05 (667 endpoints)
+     - Run 07 (761 endpoints)
+   * - Median
+     - -0.007 ns
+     - 0.000 ns
+   * - Range
+     - -0.086 to +0.074 ns
+     - -0.060 to +0.002 ns
+   * - At sign-off's worst endpoint
+     - +0.072 ns (``head_entry[42]``)
+     - 0.000 ns
+
+The flow now reads hold no better than sign-off anywhere; the 0.05 ns hold margin of the ECO stays
+as cover for nets that a round estimates from placement.
+
 Lock
 ----
 
