@@ -286,10 +286,13 @@ if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $port_buf
 # Drivers of the slew and capacitance violations that repair leaves
 # repair_design leaves a few violations on routed nets (run 07: a buf_1 that drove an SRAM data pin
 # round its bank, 1.18 ns against 0.60 ns at the slow corner). The driver of each is sized up to the
-# largest variant of its cell up to drive 8.
+# largest variant of its cell up to drive 8, or given a buffer where it has no larger variant (run 08:
+# an o21ai_1).
 proc size_up_violators {} {
   tee -quiet -variable log {report_check_types -max_slew -max_capacitance -violators}
-  set resized 0
+
+  # Drivers of the violating pins, each once
+  set drivers [dict create]
   foreach line [split $log \n] {
     if {![string match {*(VIOLATED)*} $line]} {
       continue
@@ -311,28 +314,49 @@ proc size_up_violators {} {
     if {$driver eq ""} {
       error "eco: no driver on the net of $name"
     }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} {
-      puts "eco: $name is driven by $master, which has no larger variant"
-      continue
-    }
+    dict set drivers [get_full_name $driver] $name
+  }
+
+  set block [ord::get_db_block]
+  set resized 0
+  dict for {driver_name name} $drivers {
+    regexp {^(.*)/([^/]+)$} $driver_name -> cell_name pin_name
+    set inst [$block findInst $cell_name]
+    set master [[$inst getMaster] getName]
     set larger ""
-    foreach drive {2 4 8} {
-      if {$drive > $size && [get_lib_cells -quiet */${family}_$drive] ne ""} {
-        set larger ${family}_$drive
+    if {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} {
+      foreach drive {2 4 8} {
+        if {$drive > $size && [get_lib_cells -quiet */${family}_$drive] ne ""} {
+          set larger ${family}_$drive
+        }
       }
     }
-    if {$larger eq ""} {
-      puts "eco: $name is driven by $master, which has no larger variant"
+    if {$larger ne ""} {
+      puts "eco: $cell_name sized from $master to $larger for $name"
+      replace_cell $cell_name $larger
+      incr resized
       continue
     }
-    puts "eco: [get_full_name $cell] sized from $master to $larger for $name"
-    replace_cell [get_full_name $cell] $larger
+
+    # A cell with no larger variant drives a buffer beside it, which takes over the net
+    set output [$inst findITerm $pin_name]
+    set net [$output getNet]
+    set index [incr ::eco_drive_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_drive_$index]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set short [odb::dbNet_create $block eco_driven_$index]
+    $output disconnect
+    $output connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm X] connect $net
+    puts "eco: $cell_name ($master) given a buffer for $name"
     incr resized
   }
   return $resized
 }
+set eco_drive_buffers 0
 
 # Electrical repair first, with the flow's limits 10% inside sign-off's, then setup and hold. The
 # hold margin of 0.05 ns at the fast corner covers the difference between this round's mix of
