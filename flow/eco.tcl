@@ -364,9 +364,9 @@ set eco_drive_buffers 0
 # where sign-off read -0.022 ns).
 repair_design -slew_margin 10 -cap_margin 10
 size_up_violators
-# Pin swaps are left out: a swap on a routed net breaks its stored global route, and the shift
-# pass's repair_design then stopped on it (run 08, RSZ-0074 on u_warp_stack.bank_write_even[19]
-# after one swap in the second round).
+# Pin swaps are left out, since a swap changes a routed net's pins without its stored global
+# route. Run 08's second round stopped in the shift pass's repair_design with RSZ-0074 (an
+# incomplete global route) just after one swap.
 repair_timing -setup_margin 0.03 -hold_margin 0.05 -repair_tns 100 -skip_pin_swap -verbose
 repair_shift_mode 0.05
 place_and_route_changes
