@@ -83,3 +83,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
      - 1.30 (sign-off's cell area)
      - ``07_clean_pass.rst``
+   * - 08
+     - second ECO round (stopped, RSZ-0074)
+     - -0.051 at global route, +0.029 after the first ECO round (flow)
+     - not read
+     - +0.052 slow, +0.044 fast after the first ECO round (flow)
+     - 0
+     - 0 router violations after the first ECO round
+     - not read
+     - ``08_eco_stop.rst``
