@@ -8,79 +8,72 @@ sigma-clipped running record. It holds about 72,000 cells at synthesis, five SRA
 four 512x32 window banks) and an L-shaped outline whose north-east quarter is left to the
 frame-store memory controller.
 
-![Routed block, run 05](runs/img/run05_final.png)
+![Routed block, run 07](runs/img/run07_final.png)
 
 The figures below come from the commits and runs named in the table. The records are in `runs/`.
 
-The block is **not signed off**. One whole `make signoff` (run 05, commit da6f831) built the
-GDS and the views and ran every check of the `signoff` command in modes `func` and `shift` at the
-slow, typical and fast corners, then the project's own scripts. Its verdict was
-**SIGNOFF OPEN**: every check that failed is listed in `signoff/pending` with its figure. Setup is
-met in both modes at all three corners with extracted parasitics, and hold at the slow and typical
-corners; what stays open is hold at 4 endpoints at the fast corner (22 ps at most), a few long
-nets over the slew and capacitance limits, and the clock at the crowded corner by the tile ports
-(port-register skew and clock-pin slew).
+The block is **not signed off**. The latest whole `make signoff` that ran to its verdict (run 07,
+commit 9aac610) started from an empty build folder with `THREADS=8`, built the GDS and the views in
+one pass, ran every check of the `signoff` command in modes `func` and `shift` at the slow, typical
+and fast corners, and then the project's own scripts. Its verdict was **SIGNOFF FAIL** on four pins,
+with an empty pending list: one register clock pin at 191.6 ps against 150 ps at the typical corner,
+one SRAM data pin over its slew limit, and two ports without a buffer of their own. Setup and hold
+are met in both modes at every corner, and 26 checks pass. The fixes for the four pins are in the
+flow (commits c206bf1, af3e4e0, f567fa7); run 08 stopped in its ECO stage, and the run after it is
+recorded in `runs/` when it ends. `signoff/pending` lists what run 07 left open.
 
 ## Targets and results
 
 | Target (requirements) | Measured | Run, commit |
 |---|---|---|
-| Bit-exact against the reference model | every record, register and star entry of 11 bench runs, on the RTL and on the final netlist | run 05 (`bench`, `gatesim`) |
-| Frame throughput at least 0.92 pixel per cycle | 0.9707 | run 05 (`goals`) |
-| Tile throughput 1.0 pixel per cycle | 1.0000 | run 05 (`goals`) |
-| Warp-and-stack latency at most 19 cycles | 11 | run 05 (`goals`) |
-| Solve within 2,000 cycles of the last pixel | 1,106 at most | run 05 (`goals`) |
-| Mutants caught (85% of 30, 70% of 20) | 30 of 30, 18 of 20 | run 05 (`mutants`) |
-| Coverage 90% of lines and branches | 100% and 100% | run 05 (`coverage`), also in CI |
-| Core clock 120 MHz and 25 MHz scan shift, setup at the slow corner | func +0.129 ns (slow), +2.224 ns (typical), +2.792 ns (fast); shift +4.087 ns (slow) | run 05 (`slack`) |
-| Hold at the fast corner (and at slow and typical) | slow +0.080 ns, typical +0.059 ns; fast -0.022 ns at 4 of 17,455 endpoints in both modes (open) | run 05 (`slack`) |
-| Slew, capacitance and fanout | at the slow corner 9 pins over the slew limit (worst 4.182 ns against 2.507 ns) and 6 over 300 fF (worst 325.9 fF); fanout and port buffers pass | run 05 (`electrical`), open |
-| Port registers within 0.5 ns of the mean clock arrival; clock-pin slew 150 ps at typical | port-register skew 0.586 ns at slow (13 of 347 over); clock-pin slew 199.9 ps at typical (31 of 8,561 pins over) | run 05 (`clocks`), open |
-| Clock skew and insertion delay (own script) | clk: latency mean 2.933 ns, skew 1.061 ns at slow; 1.287 ns and 0.511 ns at fast; cfg_clk skew 0.032 ns | run 05 (`make check-clocks`) |
-| SRAM clocks about 1.0 ns ahead at the slow corner | 0.707 to 0.765 ns at slow, 0.382 to 0.404 ns at fast | run 05 (`make check-clocks`) |
-| Detailed route without violations | 0 router violations and 0 antenna violations; sign-off's routing and antenna checks pass | run 05 |
-| DRC (kit's KLayout deck, no waiver) and LVS | DRC: no marker with the kit's KLayout deck (density not checked). LVS: clean, SRAMs as black boxes | run 05 (`drc`, `lvs`) |
-| Static IR drop 3% per rail | 0.37% (4.48 mV, VSS) and 0.29% (VDD) at 56.0 mW, fed at 228 points a net (see below) | run 05 (`ir`) |
-| Stage balance within 1.2 ns after routing | 0.626 ns (W4 5.968 to W7 6.594 ns), extracted, slow | run 05 (`make check-routed-balance`) |
-| Register fanout in the pipeline at most 24 | 22 loads at most | run 05 (`make check-routed-fanout`) |
-| Outline 2:1 with the north-east quarter notched, 53% start | die 2,903.04 x 1,451.52 um, L-shaped die 3.160 mm2, L core 3.062 mm2, 52.68% at the floorplan | run 05 (`make check-routed-floorplan`) |
-| Layers Metal1 to TopMetal1, nothing on TopMetal2 | held | run 05 (`make check-routed-floorplan`) |
-| Cell count (planned 31,000; the locked ceiling 62,000) | 72,503 cells in the synthesized netlist, 64,136 of them logic (sign-off's count); over the planned size, within the size check's 1.5 times the ceiling | run 05 (`size`) |
+| Bit-exact against the reference model | every record, register and star entry of the bench runs, on the RTL and on the final netlist | run 07 (`bench`, `gatesim`) |
+| Frame throughput at least 0.92 pixel per cycle | 0.9707 | run 07 (`goals`) |
+| Tile throughput 1.0 pixel per cycle | 1.0000 | run 07 (`goals`) |
+| Warp-and-stack latency at most 19 cycles | 11 | run 07 (`goals`) |
+| Solve within 2,000 cycles of the last pixel | 1,106 at most | run 07 (`goals`) |
+| Mutants caught (85% of 30, 70% of 20) | 30 of 30, 18 of 20 | run 07 (`mutants`) |
+| Coverage 90% of lines and branches | 100% and 100% | run 07 (`coverage`), also in CI |
+| Core clock 120 MHz and 25 MHz scan shift, setup | func +0.438 ns (slow), +2.638 ns (typical), +3.072 ns (fast); shift +3.939 ns (slow) | run 07 (`slack`) |
+| Hold at every corner | func +0.142 ns (slow), +0.140 ns (typical), +0.075 ns (fast); shift the same within 0.1 ps | run 07 (`slack`) |
+| Slew, capacitance and fanout; a buffer at each port | one SRAM data pin over its slew limit at every corner (1.182 ns against 0.595 ns at slow); two ports (`tile_ready`, `rec_out_ready`) without a buffer of their own; capacitance and fanout pass | run 07 (`electrical`), open |
+| Port registers within 0.5 ns of the mean clock arrival; clock-pin slew 150 ps at typical | port-register skew 0.239 ns; clock-pin slew 191.6 ps at one of 8,561 pins | run 07 (`clocks`), slew open |
+| Clock skew and insertion delay | clk at slow: mean 3.014 ns, skew 0.701 ns; at fast: 1.331 ns and 0.296 ns; cfg_clk skew 0.116 ns; clock power 22.9 of 52.7 mW | run 07 (`clocks`, `power`, `make check-clocks`) |
+| SRAM clocks about 1.0 ns ahead at the slow corner | 0.940 to 1.047 ns at slow, 0.489 to 0.534 ns at fast | run 07 (`make check-clocks`) |
+| Detailed route without violations | 0 router violations and 0 antenna violations; sign-off's routing and antenna checks pass | run 07 |
+| DRC (kit's KLayout deck, no waiver) and LVS | DRC: no marker with the kit's KLayout deck (density not checked). LVS: clean, SRAMs as black boxes | run 07 (`drc`, `lvs`) |
+| Static IR drop 3% per rail | 0.22% (2.63 mV) on the worse rail at 52.7 mW, fed at 228 points a net (see below) | run 07 (`ir`) |
+| Stage balance within 1.2 ns after routing | 0.881 ns, extracted, slow | run 07 (`make check-routed-balance`) |
+| Register fanout in the pipeline at most 24 | 22 loads at most | run 07 (`make check-routed-fanout`) |
+| Outline 2:1 with the north-east quarter notched, at most 4,214,000 um2 | die 2,903.04 x 1,451.52 um (4,213,821 um2, aspect 2.0), core 2,880.0 x 1,428.84 um | run 07 (`goals`, `make check-routed-floorplan`) |
+| Layers Metal1 to TopMetal1, nothing on TopMetal2 | held | run 07 (`make check-routed-floorplan`) |
+| Cell count (planned 31,000; the locked ceiling 62,000) | 72,503 cells in the synthesized netlist, 64,136 of them logic (sign-off's count); over the planned size, within the size check's 1.5 times the ceiling | run 07 (`size`) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design review table
 (`doc/design_review.rst`), the bit-exact model and its vectors, the RTL with `SLOTS` = 6 (frozen
-at fd9d535), the self-checking bench with its mutants and coverage, the constraints of both
-modes, and the flow from synthesis to GDS and views with its ECO stage. On run 05 sign-off passes
-26 checks, among them setup in both modes at every corner, routing, antennas, DRC, LVS,
-equivalence with the RTL and the synthesized netlist, gate-level simulation, crossings, power and
-IR drop, and the project's scripts all pass.
+at fd9d535), the self-checking bench with its mutants and coverage, the constraints of both modes
+(the test controls held by case analysis in each, with no multicycle path), and the flow from
+synthesis to GDS and views with its ECO stage. On run 07 sign-off passes 26 checks, among them setup
+and hold in both modes at every corner, port-register skew, routing, antennas, DRC, LVS, equivalence,
+gate-level simulation, crossings, power and IR drop, and the project's scripts all pass.
 
-Open (the first three in `signoff/pending`):
+Open (listed in `signoff/pending`):
 
-- Slew and capacitance at the slow corner, in both modes: 9 pins over the slew limit, worst
-  4.182 ns against 2.507 ns at `_111367_/A2` behind `_111365_/Y`, which drives 325.9 fF; 6 pins
-  over 300 fF. The ECO repairs timing only; a slew and capacitance repair has to join it.
-- The clock at the corner by the tile ports: port-register skew 0.586 ns against 0.5 ns at the
-  slow corner (13 of 347 port registers), and clock-pin slew 199.9 ps against 150 ps at typical
-  (31 of 8,561 pins). Legalization moved leaf buffers there up to 300 um from their registers,
-  because the loader's cells fill that corner; the ECO's buffers among the registers brought the
-  slew down to this (run 04, without them, read 281 ps at 92 pins). The cure is a placement change near that corner and
-  a new run from global placement.
-- Hold at the fast corner: -0.022 ns at 4 of 17,455 endpoints in both modes, all at the loader's
-  `head_entry` registers. The flow's own extraction read +0.015 ns; its extraction scales
-  resistance and capacitance by 0.89, sign-off scales capacitance by 0.88.
-- The SRAM clocks lead the registers by 0.71 to 0.77 ns at the slow corner after routing, under
-  the plan's 1.0 ns, because the lead is set from placement estimates. Setup and hold at the
-  banks pass.
+- One clock pin at 191.6 ps against 150 ps at the typical corner: a loader register left by the tree
+  builder on an inner tree net, 330 um from its driver round a bank. The clock tree stage now moves
+  such registers to a nearby leaf (45 of them on run 08's placement).
+- One SRAM data pin over its slew limit (1.182 ns against 0.595 ns at slow), behind a `buf_1` that
+  `repair_design` left; the ECO now sizes up, or buffers, the driver of each violation that repair
+  leaves.
+- Two ports whose nets also fed logic beside a hold buffer; the ECO now judges a port by the one cell
+  on its net.
+- These three fixes have not yet given a whole sign-off run: run 08 stopped in its second ECO round
+  (RSZ-0074 after a pin swap, now left out of the ECO's repair).
 - The cell count, 72,503 at synthesis by sign-off's count, is over the planned size: 8,287 tie
   cells on the reset pins of flip-flops without reset, and the delay-oriented mapping script.
-- `make signoff` ran on a build folder whose earlier stages were reused by content hash: synthesis
-  to placement from run 04, which started from an empty build folder at eight threads; the clock
-  tree ran at six threads, the rest at eight. The clock tree stage run again at eight threads from
-  the same placed database gave a byte-identical `cts.odb`. One rebuild of all stages in a single
-  `make signoff` from an empty build folder has not been run.
+- The clock skew stays at 0.70 ns routed, against the 0.4 ns the tree aims at: the gated branches'
+  mean arrivals span about 0.5 ns, which padding the early gates does not close.
 
 The block is flat, so there is no flat-timing script across a hierarchy.
 
