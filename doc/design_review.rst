@@ -53,21 +53,22 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
      - Ranks re-cut from synthesis delays into eight ranks W1 to W8. ``scripts/stage_balance.tcl``
        reports every rank.
      - Stage balance: 0.609 ns at synthesis, 1.204 ns at placement (run 01), 0.855 ns after the
-       tree (run 02), 0.626 ns on the routed and extracted block (run 05,
-       ``make check-routed-balance``).
+       tree (run 02), 0.626 ns on the routed and extracted block (run 05), 0.881 ns on run 07's
+       (``make check-routed-balance``).
    * - R6
      - A 7.5 ns rank fails once derate, uncertainty and scan setup are added.
      - moderate
      - Ranks sized below 6.2 ns at synthesis, which leaves room for routing.
      - Placed slow-corner timing (run 01), timing after the tree and at global route (run 02).
-       Routed, extracted, 5% derates (run 05, sign-off's ``slack``): setup met in both modes at
-       every corner, worst +0.129 ns at the slow corner.
+       Routed, extracted, 5% derates (sign-off's ``slack``): setup met in both modes at every
+       corner, worst +0.129 ns at the slow corner in run 05 and +0.438 ns in run 07.
    * - R7
      - The bank cluster is 609.5 um tall against an H/2 of 607 to 618 um, with no room for halos.
      - serious
      - Channel derived from H/2 in the floorplan script, 10 um halos.
      - ``scripts/check_floorplan.tcl``: H/2 is 725.76 um and the channel 263.54 um (run 01, and on
-       the final database of run 05), and global-route overflow 0 (runs 02 to 05).
+       the final databases of runs 05 and 07), and global-route overflow 0 (runs 02 to 08). From run
+       06 the gap between the banks of a row is 120.96 um with rows in it, for the loader.
    * - R8
      - Rank gates enabled by ``~hold & valid`` take a pixel twice after a bubble, and with the
        rank's own valid as enable the empty pipeline never starts.
@@ -86,17 +87,18 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
      - moderate
      - ``n``, ``S``, ``p`` and the weights replicated, each copy with a keep attribute.
      - ``scripts/fanout.tcl``: 21 loads at most at synthesis (run 01), 22 loads at most on the final
-       database (run 05, ``make check-routed-fanout``).
+       databases of runs 05 and 07 (``make check-routed-fanout``).
    * - R11
      - A 0.5 ns early SRAM clock misses the bank input holds, and a lead set at slow shrinks to
        0.2 ns at fast.
      - moderate
      - Lead of about 1.0 ns at slow, hold buffers budgeted on the bank inputs, both corners read.
      - Tree report of run 02: lead 0.949 to 1.056 ns at slow and 0.709 to 0.738 ns at fast, hold
-       met at both corners after the tree. Routed and extracted (run 05, ``make check-clocks``):
-       lead 0.707 to 0.765 ns at slow and 0.382 to 0.404 ns at fast, under the plan's 1.0 ns since it is set from placement estimates. In sign-off's ``slack`` hold is met at the slow and typical corners, bank
-       inputs included; at the fast corner 4 of 17,455 endpoints miss by 22 ps at most, the
-       worst between two loader registers (listed in ``signoff/pending``).
+       met at both corners after the tree. Routed and extracted (``make check-clocks``): run 05 read
+       0.707 to 0.765 ns at slow and 0.382 to 0.404 ns at fast, since the lead was set on placement
+       estimates; from run 07 the tree stage aims 0.3 ns higher, and run 07 read 0.940 to 1.047 ns at
+       slow and 0.489 to 0.534 ns at fast. In run 07's sign-off ``slack`` setup and hold are met in
+       both modes at every corner, bank inputs and outputs included (worst hold +0.075 ns at fast).
    * - R12
      - SLOTS from 6 to 12 moves the count by -2,200 to +4,400, not by about 3,000 each way.
      - minor
