@@ -92,3 +92,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations after the first ECO round
      - not read
      - ``08_eco_stop.rst``
+   * - 09
+     - second ECO round (stopped, RSZ-0074, as run 08)
+     - +0.029 after the first ECO round (flow)
+     - not read
+     - +0.051 slow, +0.044 fast after the first ECO round (flow)
+     - 0
+     - 0 router violations after the first ECO round
+     - not read
+     - ``09_eco_stop_again.rst``

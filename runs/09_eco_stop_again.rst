@@ -1,0 +1,30 @@
+Run 09: the same stop in the second ECO round
+=============================================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from an empty build folder at commit af3e4e0
+(run 08's flow with the ECO's buffer for a driver that has no larger size). Every stage up to the
+first ECO round gave run 08's figures, as expected at the same thread count, and the new step
+buffered the o21ai_1 that run 08 had left::
+
+    eco: _123745_ (sg13g2_o21ai_1) given a buffer for _123745_/Y
+    eco: place11490 sized from sg13g2_buf_2 to sg13g2_buf_8 for u_warp_stack.u_gather.g_row[0].g_column[0].u_bank.u_macro/A_DIN[19]
+    eco round 1 slow: worst setup slack 0.029 ns, worst hold slack 0.051 ns
+    eco round 1 fast: worst setup slack 3.010 ns, worst hold slack 0.044 ns
+    eco: 0 slew and capacitance violations at the round's start          (round 2)
+
+The second round then stopped where run 08's had, in the shift pass's ``repair_design``::
+
+    [INFO RSZ-0040] Inserted 1 buffers.
+    [INFO RSZ-0043] Swapped pins on 1 instances.
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    shift mode: electrical repair of the test control trees
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'u_warp_stack.u_loader.bank_write_even\[19\]$_DFFE_PP_/Q' and net
+      'u_warp_stack.bank_write_even\[19\]' ... found route to 2 pins, expected 3
+
+Setup and hold repair had changed nets in the incremental global routing without their routes
+being brought up to date, and the shift pass's ``repair_design`` builds its estimates from those
+routes. The pin swap (left out from commit f567fa7) may not be the only cause, since a net of 3 pins
+also points at an inserted buffer. From the next commit the ECO ends and restarts the incremental
+global routing between the functional repair and the shift pass, as the global route stage does
+between its repairs.
