@@ -98,11 +98,13 @@ proc read_mode_constraints {mode} {
 }
 
 # Repair in the shift mode, then back to the functional constraints. Hold is repaired only once
-# the clock tree exists.
-proc repair_shift_mode {hold_margin} {
+# the clock tree exists, and the routed block's ECO repairs hold alone.
+proc repair_shift_mode {hold_margin {electrical 1}} {
   read_mode_constraints shift
-  puts "shift mode: electrical repair of the test control trees"
-  repair_design -slew_margin 10 -cap_margin 10
+  if {$electrical} {
+    puts "shift mode: electrical repair of the test control trees"
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     puts "shift mode: hold repair"
     repair_timing -hold -hold_margin $hold_margin -verbose

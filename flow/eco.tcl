@@ -365,10 +365,13 @@ set eco_drive_buffers 0
 repair_design -slew_margin 10 -cap_margin 10
 size_up_violators
 # Pin swaps are left out, since a swap changes a routed net's pins without its stored global
-# route. Run 08's second round stopped in the shift pass's repair_design with RSZ-0074 (an
-# incomplete global route) just after one swap.
+# route.
 repair_timing -setup_margin 0.03 -hold_margin 0.05 -repair_tns 100 -skip_pin_swap -verbose
-repair_shift_mode 0.05
+
+# The shift pass repairs hold only here. Its repair_design stopped the second round of runs 08
+# and 09 with RSZ-0074 (a stored global route reaching 2 of 3 pins of a loader net), also with
+# the routes brought up to date first; the test control trees are built before routing.
+repair_shift_mode 0.05 0
 place_and_route_changes
 global_connect
 write_db $build_dir/eco.odb

@@ -25,6 +25,15 @@ The second round then stopped where run 08's had, in the shift pass's ``repair_d
 Setup and hold repair had changed nets in the incremental global routing without their routes
 being brought up to date, and the shift pass's ``repair_design`` builds its estimates from those
 routes. The pin swap (left out from commit f567fa7) may not be the only cause, since a net of 3 pins
-also points at an inserted buffer. From the next commit the ECO ends and restarts the incremental
-global routing between the functional repair and the shift pass, as the global route stage does
-between its repairs.
+also points at an inserted buffer. Two fixes were tried on a copy of this run's build folder, with the second ECO round run again by
+itself from the first round's database. Ending and restarting the incremental global routing before
+the shift pass did not help: the round stopped with the same message. Leaving out the shift pass's
+``repair_design`` in the ECO did; the round went on to its hold repair and routing::
+
+    shift mode: hold repair
+    shift mode: worst hold slack 0.051 ns
+    eco: 9 cells new, resized or moved, 18 nets to route again
+
+The test control trees are built and repaired in the shift mode before routing (detailed
+placement, clock tree and global route stages), so the ECO's shift pass now repairs hold only. No
+clean run has followed this change.

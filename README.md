@@ -19,8 +19,10 @@ and fast corners, and then the project's own scripts. Its verdict was **SIGNOFF 
 with an empty pending list: one register clock pin at 191.6 ps against 150 ps at the typical corner,
 one SRAM data pin over its slew limit, and two ports without a buffer of their own. Setup and hold
 are met in both modes at every corner, and 26 checks pass. The fixes for the four pins are in the
-flow (commits c206bf1, af3e4e0, f567fa7); run 08 stopped in its ECO stage, and the run after it is
-recorded in `runs/` when it ends. `signoff/pending` lists what run 07 left open.
+flow (commits c206bf1 and af3e4e0). Runs 08 and 09, which carry them, stopped in their second ECO
+round on a stored global route that reached 2 of a net's 3 pins (RSZ-0074, in the shift pass's
+`repair_design`); the ECO's shift pass now repairs hold only. No whole sign-off run has followed
+that change. `signoff/pending` lists what run 07 left open.
 
 ## Targets and results
 
@@ -68,8 +70,10 @@ Open (listed in `signoff/pending`):
   leaves.
 - Two ports whose nets also fed logic beside a hold buffer; the ECO now judges a port by the one cell
   on its net.
-- These three fixes have not yet given a whole sign-off run: run 08 stopped in its second ECO round
-  (RSZ-0074 after a pin swap, now left out of the ECO's repair).
+- These three fixes have not yet given a whole sign-off run: runs 08 and 09 stopped in their second
+  ECO round (RSZ-0074 on an incomplete stored global route, in the shift pass's `repair_design`).
+  Their first ECO round had buffered or sized every driver over the limits, and the flow read no
+  slew or capacitance violation at the start of the second.
 - The cell count, 72,503 at synthesis by sign-off's count, is over the planned size: 8,287 tie
   cells on the reset pins of flip-flops without reset, and the delay-oriented mapping script.
 - The clock skew stays at 0.70 ns routed, against the 0.4 ns the tree aims at: the gated branches'
