@@ -3,16 +3,17 @@ rse,bench_frame_pixels_per_cycle,0.9707
 rse,bench_solve_cycles,784
 rse,bench_tile_pixels_per_cycle,1
 rse,bench_warp_stack_latency_cycles,11
-rse,cell_area_um2,1.32136e+06
+rse,cell_area_um2,1.29833e+06
 rse,core_area_um2,4.11506e+06
 rse,die_area_um2,4.21382e+06
-rse,excepted_endpoints,3460
+rse,die_aspect_ratio,2
+rse,excepted_endpoints,3450
 rse,exceptions,10
-rse,hold_slack_ns,-0.02226
+rse,hold_slack_ns,0.074947
 rse,max_delays_ns,8.333
 rse,period_ns,8.333
-rse,power_mw,55.9975
-rse,setup_slack_ns,0.129388
+rse,power_mw,52.7142
+rse,setup_slack_ns,0.437851
 rse,synth_cells,72503
-rse,timed_endpoints,38429
-rse,wire_length_um,3.54484e+06
+rse,timed_endpoints,38424
+rse,wire_length_um,3.31447e+06
