@@ -84,11 +84,13 @@ puts [format "cts: %d leaf buffers moved to the centre of their registers, %.0f 
   $moved [expr {$moved ? $register_distance / $moved : 0}]]
 detailed_placement
 
-# Registers on the tree's inner nets
+# Registers on the tree's inner nets, and far from their leaf
 # A register can be left on a net of the tree that also drives buffers of the level below, so
 # that its clock comes straight from an inner buffer (run 07: one loader register 330 um from its
-# driver, round a bank, at 192 ps of clock-pin slew at the typical corner). Each such register is
-# moved to the nearest leaf net within 100 um that has fewer than 8 loads.
+# driver, round a bank, at 192 ps of clock-pin slew at the typical corner), or on a leaf whose
+# other registers lie far away (a trial on run 09's build: a clip register 1,130 um from its leaf,
+# 161 ps). Each such register is moved to the nearest leaf net within 100 um that has fewer than
+# 8 loads.
 set leaf_nets {}
 set inner_registers {}
 foreach net [$block getNets] {
@@ -116,7 +118,22 @@ foreach net [$block getNets] {
   }
   if {$inner} {
     lappend inner_registers {*}$registers
-  } elseif {[llength $registers]} {
+    continue
+  }
+
+  # A leaf's registers far from its buffer, which stands at their centre, are moved too
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set near {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
+      lappend inner_registers $iterm
+      incr loads -1
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {[llength $near]} {
     lappend leaf_nets [list $net [$driver getInst] $loads]
   }
 }
@@ -147,7 +164,7 @@ foreach iterm $inner_registers {
   lset leaf_nets $best 2 [expr {$count + 1}]
   incr reattached
 }
-puts "cts: [llength $inner_registers] registers on inner nets of the tree, $reattached moved to a leaf net"
+puts "cts: [llength $inner_registers] registers on inner nets of the tree or far from their leaf, $reattached moved to a leaf net"
 
 # Ungated registers against gated ones
 # The tree builder treats each clock gate as a macro and pads the branch of the ungated registers

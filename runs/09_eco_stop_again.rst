@@ -37,3 +37,21 @@ the shift pass did not help: the round stopped with the same message. Leaving ou
 The test control trees are built and repaired in the shift mode before routing (detailed
 placement, clock tree and global route stages), so the ECO's shift pass now repairs hold only. No
 clean run has followed this change.
+
+Trial sign-off on the patched build
+-----------------------------------
+
+The copied build then went on by hand through fill, final database, GDS and views, and
+``signoff run`` read it with an empty pending list (a trial, not a clean pass: the flow scripts of
+the stages before the ECO are af3e4e0's, the ECO's and ``flow/common.tcl`` those of 38d6cea).
+Every electrical item and all 39 slack items passed. The clocks check failed on one pin::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/*/typ_1p20V_25C: 160.59 ps (at most 150), u_warp_stack.u_clip.w2_frame_last$_DFF_P_/CLK; 1 of 8561 pins over
+
+That register hangs on a leaf of ``g_rank_gate[2]`` whose other five registers lie 1,130 um away,
+so the leaf buffer, moved to their centre, stands far from it. The clock tree stage now also moves
+every register more than 150 um from its leaf to a nearby leaf; on run 09's tree that step finds
+119 such registers and moves 113. No run has built with it yet.
