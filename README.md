@@ -73,7 +73,10 @@ Open (listed in `signoff/pending`):
 - These three fixes have not yet given a whole sign-off run: runs 08 and 09 stopped in their second
   ECO round (RSZ-0074 on an incomplete stored global route, in the shift pass's `repair_design`).
   Their first ECO round had buffered or sized every driver over the limits, and the flow read no
-  slew or capacitance violation at the start of the second.
+  slew or capacitance violation at the start of the second. A trial sign-off of run 09's build,
+  finished by hand with the current ECO (not a clean pass), passed electrical and slack and failed
+  clocks on one pin (160.6 ps, a register 1,130 um from its leaf); the clock tree stage now moves
+  such registers to a nearby leaf, untried in a run (`runs/09_eco_stop_again.rst`).
 - The cell count, 72,503 at synthesis by sign-off's count, is over the planned size: 8,287 tie
   cells on the reset pins of flip-flops without reset, and the delay-oriented mapping script.
 - The clock skew stays at 0.70 ns routed, against the 0.4 ns the tree aims at: the gated branches'
