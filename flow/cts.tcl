@@ -89,8 +89,9 @@ detailed_placement
 # that its clock comes straight from an inner buffer (run 07: one loader register 330 um from its
 # driver, round a bank, at 192 ps of clock-pin slew at the typical corner), or on a leaf whose
 # other registers lie far away (a trial on run 09's build: a clip register 1,130 um from its leaf,
-# 161 ps). Each such register is moved to the nearest leaf net within 100 um that has fewer than
-# 8 loads.
+# 161 ps). Each such register is moved to the nearest leaf net of the same branch (the same gate,
+# or the port) within 100 um that has fewer than 8 loads. Run 10 moved registers across branches,
+# onto other gates' clocks, and the final netlist failed gate-level simulation.
 set leaf_nets {}
 set inner_registers {}
 foreach net [$block getNets] {
@@ -137,15 +138,27 @@ foreach net [$block getNets] {
     lappend leaf_nets [list $net [$driver getInst] $loads]
   }
 }
+# The gate or port above a net of the tree, so that a register only moves within its branch
+proc branch_source {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
 set reattached 0
 foreach iterm $inner_registers {
   lassign [[$iterm getInst] getLocation] x y
+  set source [branch_source [$iterm getNet]]
   set best ""
   set best_distance [expr {100 * $dbu}]
   set index 0
   foreach leaf $leaf_nets {
     lassign $leaf net driver count
-    if {$count < 8} {
+    if {$count < 8 && [branch_source $net] eq $source} {
       lassign [$driver getLocation] leaf_x leaf_y
       set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
       if {$distance < $best_distance} {

@@ -101,3 +101,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations after the first ECO round
      - not read
      - ``09_eco_stop_again.rst``
+   * - 10
+     - GDS, views and a whole sign-off run (on a side branch, pending list empty)
+     - +0.121 (flow after the ECO); sign-off's slack passed
+     - not read
+     - +0.067 slow, +0.050 fast (flow after the ECO)
+     - 0
+     - 0 router violations, DRC and LVS clean; equivalence and gate-level simulation failed
+     - not read
+     - ``10_branch_crossing.rst``

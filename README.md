@@ -76,7 +76,10 @@ Open (listed in `signoff/pending`):
   slew or capacitance violation at the start of the second. A trial sign-off of run 09's build,
   finished by hand with the current ECO (not a clean pass), passed electrical and slack and failed
   clocks on one pin (160.6 ps, a register 1,130 um from its leaf); the clock tree stage now moves
-  such registers to a nearby leaf, untried in a run (`runs/09_eco_stop_again.rst`).
+  such registers to a nearby leaf. Run 10 built with that step and passed clocks, electrical, slack,
+  DRC and LVS, but failed equivalence and gate-level simulation: the step had moved registers onto
+  other gates' clocks. It now keeps each register within its own branch, untried in a run
+  (`runs/10_branch_crossing.rst`).
 - The cell count, 72,503 at synthesis by sign-off's count, is over the planned size: 8,287 tie
   cells on the reset pins of flip-flops without reset, and the delay-oriented mapping script.
 - The clock skew stays at 0.70 ns routed, against the 0.4 ns the tree aims at: the gated branches'
