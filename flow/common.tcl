@@ -112,3 +112,72 @@ proc repair_shift_mode {hold_margin {electrical 1}} {
   }
   read_mode_constraints func
 }
+
+# Clock branches of the registers
+# Each register's clock comes from the first cell above it that is not a buffer: a clock gate, or
+# the port. The tree stage moves clock pins between nets of the tree, so it records each register's
+# branch before the tree is built and stops if any register ends on another branch (run 10's tree
+# moved registers onto other gates' clocks, and the final netlist failed gate-level simulation).
+proc clock_branch_source {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "[$inst getName] (unconnected)"
+    }
+  }
+  return [$net getName]
+}
+proc register_branches {block} {
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict set branches [$inst getName] [clock_branch_source [$iterm getNet]]
+  }
+  return $branches
+}
+proc write_register_branches {block path} {
+  set file [open $path w]
+  dict for {name source} [register_branches $block] {
+    puts $file [list $name $source]
+  }
+  close $file
+}
+proc check_register_branches {block path} {
+  set file [open $path]
+  set before [dict create]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[catch {llength $line} count] || $count != 2} {
+      close $file
+      error "clock branches: unparsed line in $path: $line"
+    }
+    dict set before [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  if {![dict size $before]} {
+    error "clock branches: no registers in $path"
+  }
+  set after [register_branches $block]
+  set moved {}
+  dict for {name source} $before {
+    if {![dict exists $after $name]} {
+      lappend moved "$name (missing)"
+    } elseif {[dict get $after $name] ne $source} {
+      lappend moved "$name ($source -> [dict get $after $name])"
+    }
+  }
+  if {[llength $moved]} {
+    error "clock branches: [llength $moved] of [dict size $before] registers changed clock branch: [join [lrange $moved 0 9] {, }]"
+  }
+  puts "clock branches: [dict size $before] registers, each on the branch it had before the tree"
+}

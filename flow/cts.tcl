@@ -28,6 +28,7 @@ dict for {inst iterms} $sram_pins {
   }
 }
 puts "cts: [dict size $sram_pins] SRAMs taken off the register tree"
+write_register_branches $block $build_dir/register_branches.txt
 
 # Register tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
@@ -558,4 +559,5 @@ report_design_area
 
 # Supplies of the cells added in this stage
 global_connect
+check_register_branches $block $build_dir/register_branches.txt
 write_db $build_dir/cts.odb

@@ -374,6 +374,7 @@ repair_timing -setup_margin 0.03 -hold_margin 0.05 -repair_tns 100 -skip_pin_swa
 repair_shift_mode 0.05 0
 place_and_route_changes
 global_connect
+check_register_branches [ord::get_db_block] $build_dir/register_branches.txt
 write_db $build_dir/eco.odb
 
 # Routed timing after the round

@@ -22,7 +22,8 @@ are met in both modes at every corner, and 26 checks pass. The fixes for the fou
 flow (commits c206bf1 and af3e4e0). Runs 08 and 09, which carry them, stopped in their second ECO
 round on a stored global route that reached 2 of a net's 3 pins (RSZ-0074, in the shift pass's
 `repair_design`); the ECO's shift pass now repairs hold only. No whole sign-off run has followed
-that change. `signoff/pending` lists what run 07 left open.
+that change. `signoff/pending` is empty at this commit, so that the next whole run judges every item
+afresh; run 07's open pins are listed below.
 
 ## Targets and results
 
@@ -60,7 +61,7 @@ synthesis to GDS and views with its ECO stage. On run 07 sign-off passes 26 chec
 and hold in both modes at every corner, port-register skew, routing, antennas, DRC, LVS, equivalence,
 gate-level simulation, crossings, power and IR drop, and the project's scripts all pass.
 
-Open (listed in `signoff/pending`):
+Open (run 07's items, listed in `signoff/pending` until the next whole run):
 
 - One clock pin at 191.6 ps against 150 ps at the typical corner: a loader register left by the tree
   builder on an inner tree net, 330 um from its driver round a bank. The clock tree stage now moves
@@ -79,7 +80,9 @@ Open (listed in `signoff/pending`):
   such registers to a nearby leaf. Run 10 built with that step and passed clocks, electrical, slack,
   DRC and LVS, but failed equivalence and gate-level simulation: the step had moved registers onto
   other gates' clocks. It now keeps each register within its own branch, untried in a run
-  (`runs/10_branch_crossing.rst`).
+  (`runs/10_branch_crossing.rst`). The tree and ECO stages now stop if any register's clock
+  branch differs from the one it had before the tree (`scripts/clock_branches.tcl` runs the same
+  check on stored databases: 126 registers on run 10's, none on run 07's).
 - The cell count, 72,503 at synthesis by sign-off's count, is over the planned size: 8,287 tie
   cells on the reset pins of flip-flops without reset, and the delay-oriented mapping script.
 - The clock skew stays at 0.70 ns routed, against the 0.4 ns the tree aims at: the gated branches'
