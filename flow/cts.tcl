@@ -130,7 +130,6 @@ foreach net [$block getNets] {
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
       lappend inner_registers $iterm
-      incr loads -1
     } else {
       lappend near $iterm
     }
@@ -139,7 +138,8 @@ foreach net [$block getNets] {
     lappend leaf_nets [list $net [$driver getInst] $loads]
   }
 }
-# The gate or port above a net of the tree, so that a register only moves within its branch
+# A leaf's load count stays at its whole count until the end of the step, since a far register
+# that finds no leaf stays where it is (run 11: a leaf of 8 took a ninth register this way).
 proc branch_source {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -179,6 +179,67 @@ foreach iterm $inner_registers {
   incr reattached
 }
 puts "cts: [llength $inner_registers] registers on inner nets of the tree or far from their leaf, $reattached moved to a leaf net"
+
+# Registers still far from their driver
+# A register that found no leaf of its branch nearby stays on a wire from its old driver (run 11: a
+# clip register 1,133 um from the leaf that drove it alone, 158 ps of clock-pin slew at typical).
+# Such registers get a buffer beside them on the same net, one for each group within 100 um.
+set far_master [[ord::get_db] findMaster sg13g2_buf_4]
+set far_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clkload* [$inst getName]] ||
+        [[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf_|s?lgcp_)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far]} {
+    lassign [[[lindex $far 0] getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= 100 * $dbu} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      set x [expr {$x + double($register_x) / [llength $group]}]
+      set y [expr {$y + double($register_y) / [llength $group]}]
+    }
+    set name clkbuf_far_$far_buffers
+    set buffer [odb::dbInst_create $block $far_master $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block $name]
+    $far_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    incr far_buffers
+  }
+}
+puts "cts: $far_buffers buffers beside registers left far from their driver"
 
 # Ungated registers against gated ones
 # The tree builder treats each clock gate as a macro and pads the branch of the ungated registers
