@@ -110,3 +110,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, DRC and LVS clean; equivalence and gate-level simulation failed
      - not read
      - ``10_branch_crossing.rst``
+   * - 11
+     - GDS, views and a whole sign-off run from an empty build folder
+     - +0.231 (sign-off), +0.044 (flow's extraction after the ECO)
+     - 0.00
+     - +0.111 slow, +0.074 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
+     - 1.30 (sign-off's cell area)
+     - ``11_one_far_register.rst``

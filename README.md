@@ -8,22 +8,21 @@ sigma-clipped running record. It holds about 72,000 cells at synthesis, five SRA
 four 512x32 window banks) and an L-shaped outline whose north-east quarter is left to the
 frame-store memory controller.
 
-![Routed block, run 07](runs/img/run07_final.png)
+![Routed block, run 11](runs/img/run11_final.png)
 
 The figures below come from the commits and runs named in the table. The records are in `runs/`.
 
-The block is **not signed off**. The latest whole `make signoff` that ran to its verdict (run 07,
-commit 9aac610) started from an empty build folder with `THREADS=8`, built the GDS and the views in
+The block is **not signed off**. The latest whole `make signoff` that ran to its verdict (run 11,
+commit dfb3de0) started from an empty build folder with `THREADS=8`, built the GDS and the views in
 one pass, ran every check of the `signoff` command in modes `func` and `shift` at the slow, typical
-and fast corners, and then the project's own scripts. Its verdict was **SIGNOFF FAIL** on four pins,
-with an empty pending list: one register clock pin at 191.6 ps against 150 ps at the typical corner,
-one SRAM data pin over its slew limit, and two ports without a buffer of their own. Setup and hold
-are met in both modes at every corner, and 26 checks pass. The fixes for the four pins are in the
-flow (commits c206bf1 and af3e4e0). Runs 08 and 09, which carry them, stopped in their second ECO
-round on a stored global route that reached 2 of a net's 3 pins (RSZ-0074, in the shift pass's
-`repair_design`); the ECO's shift pass now repairs hold only. No whole sign-off run has followed
-that change. `signoff/pending` is empty at this commit, so that the next whole run judges every item
-afresh; run 07's open pins are listed below.
+and fast corners, and then the project's own scripts. Its verdict was **SIGNOFF FAIL** on two pins,
+with an empty pending list: one register clock pin at 157.6 ps against 150 ps at the typical
+corner, and one clock tree buffer driving 9 pins against the kit's 8. The other 27 checks pass,
+among them setup and hold in both modes at every corner, equivalence, gate-level simulation, DRC
+and LVS, and the project's scripts all pass. Both pins come from the tree stage's step that moves
+registers far from their leaf, which has been corrected since (commit c52dc48, no whole run yet).
+`signoff/pending` lists the two pins. The table below still gives run 07's figures; run 11's are in
+`runs/11_one_far_register.rst`.
 
 ## Targets and results
 
@@ -57,32 +56,26 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design revi
 (`doc/design_review.rst`), the bit-exact model and its vectors, the RTL with `SLOTS` = 6 (frozen
 at fd9d535), the self-checking bench with its mutants and coverage, the constraints of both modes
 (the test controls held by case analysis in each, with no multicycle path), and the flow from
-synthesis to GDS and views with its ECO stage. On run 07 sign-off passes 26 checks, among them setup
+synthesis to GDS and views with its ECO stage. On run 11 sign-off passes 27 checks, among them setup
 and hold in both modes at every corner, port-register skew, routing, antennas, DRC, LVS, equivalence,
 gate-level simulation, crossings, power and IR drop, and the project's scripts all pass.
 
-Open (run 07's items, listed in `signoff/pending` until the next whole run):
+Open (listed in `signoff/pending`):
 
-- One clock pin at 191.6 ps against 150 ps at the typical corner: a loader register left by the tree
-  builder on an inner tree net, 330 um from its driver round a bank. The clock tree stage now moves
-  such registers to a nearby leaf (45 of them on run 08's placement).
-- One SRAM data pin over its slew limit (1.182 ns against 0.595 ns at slow), behind a `buf_1` that
-  `repair_design` left; the ECO now sizes up, or buffers, the driver of each violation that repair
-  leaves.
-- Two ports whose nets also fed logic beside a hold buffer; the ECO now judges a port by the one cell
-  on its net.
-- These three fixes have not yet given a whole sign-off run: runs 08 and 09 stopped in their second
-  ECO round (RSZ-0074 on an incomplete stored global route, in the shift pass's `repair_design`).
-  Their first ECO round had buffered or sized every driver over the limits, and the flow read no
-  slew or capacitance violation at the start of the second. A trial sign-off of run 09's build,
-  finished by hand with the current ECO (not a clean pass), passed electrical and slack and failed
-  clocks on one pin (160.6 ps, a register 1,130 um from its leaf); the clock tree stage now moves
-  such registers to a nearby leaf. Run 10 built with that step and passed clocks, electrical, slack,
-  DRC and LVS, but failed equivalence and gate-level simulation: the step had moved registers onto
-  other gates' clocks. It now keeps each register within its own branch, untried in a run
-  (`runs/10_branch_crossing.rst`). The tree and ECO stages now stop if any register's clock
-  branch differs from the one it had before the tree (`scripts/clock_branches.tcl` runs the same
-  check on stored databases: 126 registers on run 10's, none on run 07's).
+- One clock pin at 157.6 ps against 150 ps at the typical corner (run 11): a clip register left
+  1,133 um from the leaf that drove it alone, after the tree stage moved its neighbours to nearer
+  leaves of the same branch. The stage now gives each register left more than 150 um from its
+  driver a buffer beside it (38 on run 11's placement).
+- One clock tree buffer at 9 loads against 8 (run 11): the step counted a far register out of its
+  leaf before knowing that it would move, and it stayed. The counts now stay whole.
+- Earlier runs: run 07 failed on a register on an inner tree net, an SRAM data pin behind a
+  `buf_1` and two ports without a buffer of their own, all passing in run 11. Runs 08 and 09
+  stopped in the ECO (RSZ-0074 in the shift pass's `repair_design`, which now repairs hold only).
+  Run 10 failed equivalence and gate-level simulation because the tree stage moved registers onto
+  other gates' clocks; registers now move only within their branch, and the tree and ECO stages
+  stop if any register's branch differs from the one it had before the tree
+  (`scripts/clock_branches.tcl` runs the same check on stored databases: 126 registers on run 10's,
+  none on run 07's).
 - The cell count, 72,503 at synthesis by sign-off's count, is over the planned size: 8,287 tie
   cells on the reset pins of flip-flops without reset, and the delay-oriented mapping script.
 - The clock skew stays at 0.70 ns routed, against the 0.4 ns the tree aims at: the gated branches'
