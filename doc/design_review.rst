@@ -53,21 +53,21 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
      - Ranks re-cut from synthesis delays into eight ranks W1 to W8. ``scripts/stage_balance.tcl``
        reports every rank.
      - Stage balance: 0.609 ns at synthesis, 1.204 ns at placement (run 01), 0.855 ns after the
-       tree (run 02), 0.626 ns on the routed and extracted block (run 05), 0.881 ns on run 07's
-       (``make check-routed-balance``).
+       tree (run 02), 0.626 ns on the routed and extracted block (run 05), 0.881 ns on run 07's,
+       0.910 ns on run 12's (``make check-routed-balance``).
    * - R6
      - A 7.5 ns rank fails once derate, uncertainty and scan setup are added.
      - moderate
      - Ranks sized below 6.2 ns at synthesis, which leaves room for routing.
      - Placed slow-corner timing (run 01), timing after the tree and at global route (run 02).
        Routed, extracted, 5% derates (sign-off's ``slack``): setup met in both modes at every
-       corner, worst +0.129 ns at the slow corner in run 05 and +0.438 ns in run 07.
+       corner, worst +0.129 ns at the slow corner in run 05, +0.438 ns in run 07 and +0.227 ns in run 12.
    * - R7
      - The bank cluster is 609.5 um tall against an H/2 of 607 to 618 um, with no room for halos.
      - serious
      - Channel derived from H/2 in the floorplan script, 10 um halos.
      - ``scripts/check_floorplan.tcl``: H/2 is 725.76 um and the channel 263.54 um (run 01, and on
-       the final databases of runs 05 and 07), and global-route overflow 0 (runs 02 to 08). From run
+       the final databases of runs 05, 07 and 12), and global-route overflow 0 (runs 02 to 08). From run
        06 the gap between the banks of a row is 120.96 um with rows in it, for the loader.
    * - R8
      - Rank gates enabled by ``~hold & valid`` take a pixel twice after a bubble, and with the
@@ -87,7 +87,7 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
      - moderate
      - ``n``, ``S``, ``p`` and the weights replicated, each copy with a keep attribute.
      - ``scripts/fanout.tcl``: 21 loads at most at synthesis (run 01), 22 loads at most on the final
-       databases of runs 05 and 07 (``make check-routed-fanout``).
+       databases of runs 05, 07 and 12 (``make check-routed-fanout``).
    * - R11
      - A 0.5 ns early SRAM clock misses the bank input holds, and a lead set at slow shrinks to
        0.2 ns at fast.
@@ -99,6 +99,8 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
        estimates; from run 07 the tree stage aims 0.3 ns higher, and run 07 read 0.940 to 1.047 ns at
        slow and 0.489 to 0.534 ns at fast. In run 07's sign-off ``slack`` setup and hold are met in
        both modes at every corner, bank inputs and outputs included (worst hold +0.075 ns at fast).
+       Run 12, which signed the block off, read 0.944 to 1.044 ns at slow and 0.486 to 0.528 ns
+       at fast, with setup and hold met at every corner (worst hold +0.076 ns at fast).
    * - R12
      - SLOTS from 6 to 12 moves the count by -2,200 to +4,400, not by about 3,000 each way.
      - minor

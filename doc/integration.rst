@@ -332,12 +332,11 @@ Figures of the timing models
 
 The tables between the two markers below are written by ``make port-timing`` from the Liberty
 models and the functional constraints in the views folder, and are replaced whenever it runs.
-The figures now there come from run 05 (commit da6f831) and will be regenerated from the release
-run.
+The figures now there come from run 12 (commit c52dc48), the run that signed the block off.
 
 .. port-timing: begin
 
-The figures below are read from the Liberty models of run 05 (commit da6f831), at the corners slow
+The figures below are read from the Liberty models of run 12, commit c52dc48, at the corners slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each cell gives the slow / typical
 / fast figures in ns. Setup and hold are the worst pin of the row, and clock to output is read at
 the load that the block's constraints put on the pin (10 fF). The budgets are the maximum port
@@ -356,58 +355,53 @@ ns. A figure that the model does not give is marked --.
    * - ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data[15:0]``
      - ``clk``
      - 4.2
-     - -0.291 / -0.258 / -0.229
-     - 0.682 / 0.508 / 0.404
+     - -1.260 / -0.872 / -0.665
+     - 1.807 / 1.192 / 0.859
    * - ``tile_valid``, ``tile_data[63:0]``
      - ``clk``
      - 2.9
-     - 0.190 / 0.019 / -0.053
-     - 1.176 / 0.854 / 0.628
+     - -1.327 / -0.894 / -0.668
+     - 1.758 / 1.166 / 0.848
    * - ``rec_in_valid``, ``rec_in_data[79:0]``
      - ``clk``
      - 2.9
-     - -0.262 / -0.250 / -0.229
-     - 0.776 / 0.556 / 0.407
+     - -1.494 / -0.998 / -0.739
+     - 1.857 / 1.216 / 0.871
    * - ``rec_out_ready``
      - ``clk``
      - 2.9
-     - 1.435 / 0.802 / 0.453
-     - 1.046 / 0.751 / 0.576
+     - 0.992 / 0.509 / 0.230
+     - 1.743 / 1.166 / 0.864
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 0.301 / 0.159 / 0.082
-     - 0.006 / 0.023 / 0.020
+     - 0.259 / 0.132 / 0.065
+     - 0.039 / 0.044 / 0.033
    * - ``rst_n``
      - ``clk``
      - none, asynchronous
-     - 1.757 / 0.957 / 0.504
+     - -2.204 / -1.439 / -1.024
      - -- / -- / --
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - none, asynchronous
-     - 0.798 / 0.477 / 0.282
+     - -0.412 / -0.277 / -0.206
      - -- / -- / --
    * - ``scan_en``, ``test_mode``
-     - ``clk``
-     - 4.1665
-     - 6.669 / 3.853 / 2.230
-     - 0.857 / 0.671 / 0.554
-   * - ``scan_en``, ``test_mode``
-     - ``cfg_clk``
-     - none on ``cfg_clk``
-     - 6.979 / 4.088 / 2.419
-     - 0.432 / 0.293 / 0.204
+     -
+     -
+     - no arc in the model
+     - no arc in the model
    * - ``scan_in[7:0]``
      - ``clk``
      - 4.1665
-     - -0.567 / -0.468 / -0.384
-     - 1.626 / 1.087 / 0.765
+     - -0.897 / -0.631 / -0.486
+     - 1.606 / 1.082 / 0.796
    * - ``scan_in[8]``
      - ``cfg_clk``
      - 16.6665
-     - -0.236 / -0.167 / -0.143
-     - 0.362 / 0.244 / 0.191
+     - -0.137 / -0.111 / -0.097
+     - 0.283 / 0.203 / 0.156
 
 .. list-table::
    :header-rows: 1
@@ -421,33 +415,33 @@ ns. A figure that the model does not give is marked --.
    * - ``tile_ready``
      - ``clk``
      - 3.3
-     - 4.166 / 2.674 / 1.828
-     - 4.292 / 2.758 / 1.874
+     - 3.342 / 2.116 / 1.461
+     - 3.433 / 2.177 / 1.495
    * - ``rec_in_ready``
      - ``clk``
      - 3.3
-     - 3.294 / 2.126 / 1.470
-     - 3.365 / 2.171 / 1.496
+     - 3.188 / 2.051 / 1.437
+     - 3.242 / 2.085 / 1.458
    * - ``rec_out_valid``, ``rec_out_data[79:0]``
      - ``clk``
      - 3.3
-     - 2.946 / 1.909 / 1.309
-     - 3.667 / 2.352 / 1.604
+     - 3.054 / 1.981 / 1.381
+     - 3.543 / 2.262 / 1.562
    * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 1.309 / 0.828 / 0.568
-     - 1.622 / 1.014 / 0.671
+     - 1.210 / 0.776 / 0.527
+     - 1.751 / 1.110 / 0.750
    * - ``scan_out[7:0]``
      - ``clk``
      - 4.1665
-     - 3.189 / 2.057 / 1.411
-     - 3.916 / 2.492 / 1.680
+     - 3.116 / 2.019 / 1.403
+     - 4.196 / 2.628 / 1.763
    * - ``scan_out[8]``
      - ``cfg_clk``
      - 16.6665
-     - 1.362 / 0.865 / 0.583
-     - 1.373 / 0.872 / 0.586
+     - 1.616 / 1.004 / 0.667
+     - 1.660 / 1.034 / 0.682
 
 .. list-table::
    :header-rows: 1
@@ -458,23 +452,23 @@ ns. A figure that the model does not give is marked --.
      - Insertion delay, earliest sink (slow / typical / fast)
      - Insertion delay, latest sink (slow / typical / fast)
    * - ``clk``
-     - 208.4 / 198.2 / 189.1
-     - 1.786 / 1.111 / 0.751
-     - 3.394 / 2.276 / 1.584
+     - 210.9 / 199.2 / 188.7
+     - 1.577 / 0.983 / 0.665
+     - 3.216 / 2.123 / 1.479
    * - ``cfg_clk``
-     - 49.2 / 50.3 / 52.1
-     - 0.746 / 0.483 / 0.329
-     - 0.850 / 0.554 / 0.379
+     - 58.5 / 58.5 / 59.2
+     - 0.658 / 0.424 / 0.288
+     - 0.846 / 0.553 / 0.381
 
 .. port-timing: end
 
 The models count from the block's clock pin, with the block's own clock tree inside every arc,
 while the budgets count from the mean arrival at the registers. With ``T`` the period and ``L``
-the mean arrival (for ``clk`` in run 05, 2.933 ns at slow and 1.287 ns at fast), an input keeps its
+the mean arrival (for ``clk`` in run 12, 3.011 ns at slow and 1.327 ns at fast), an input keeps its
 budget ``B`` when its setup is at most ``T - L - B`` and its hold at most ``L``. An output keeps its
 budget when its clock to output is at most ``T + L - B``. For example, the pixel inputs at the slow
-corner may arrive up to 8.333 + 0.291 = 8.624 ns after the ``clk`` edge at the pin, and their
-budget puts them at 2.933 + 4.2 = 7.133 ns, which leaves 1.49 ns before uncertainty.
+corner must meet a setup of at most 8.333 - 3.011 - 4.2 = 1.122 ns, and the model gives a negative
+setup there, since the block's own tree delays the capturing clock by about 3 ns.
 
 OpenSTA writes the models with the constraints' port delays, loads and derates set aside, and the
 setup and hold figures contain no clock uncertainty. The chip's own timing run adds both. The models
@@ -484,9 +478,8 @@ the budgets' 0 ns minimum, which keeps every output unchanged until the mean clo
 block's registers. The insertion delays of the clock pins are the earliest and the latest clock
 pin that the tree reaches, without derate, so they bracket the register mean above.
 
-The rows of ``scan_en`` and ``test_mode`` come from the run 05 constraints, which still timed the
-two controls in the functional mode as multicycle paths. The current constraints hold them at 0
-there, so the release models may carry no arc for them.
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0, so the models carry no arc for
+them. Their timing in shift is given by the shift mode's constraints (``rse_shift.sdc``).
 
 Every figure rests on the kit's characterized SRAM models at the corner of the cells, except at the
 fast corner, where the kit gives its SRAMs only at 1.32 V and -55 C (``fast_1p32V_m55C``). The fast

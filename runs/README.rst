@@ -119,3 +119,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
      - 1.30 (sign-off's cell area)
      - ``11_one_far_register.rst``
+   * - 12
+     - GDS, views and a whole sign-off run from an empty build folder: SIGNOFF PASS
+     - +0.227 (sign-off), +0.049 (flow's extraction after the ECO)
+     - 0.00
+     - +0.114 slow, +0.076 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
+     - 1.30 (sign-off's cell area)
+     - ``12_signoff_pass.rst``
