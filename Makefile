@@ -34,7 +34,7 @@ endef
 
 .PHONY: synth floorplan scan pdn global_place place
 .PHONY: ci-flow ci-early ci-function ci-floorplan check-balance check-fanout check-xprop check-scan clean
-.PHONY: check-routed-floorplan check-routed-balance check-routed-fanout check-clocks
+.PHONY: check-routed-floorplan check-routed-balance check-routed-fanout check-clocks clock-report
 .PHONY: signoff
 
 synth:
@@ -184,6 +184,10 @@ check-routed-fanout: final
 # Clock skew, insertion delay and the SRAM clocks' lead, extracted, at both corners
 check-clocks: views
 	$(OPENROAD) scripts/clock_tree.tcl
+
+# Cells, wire, gates, stage delays and power of the routed tree, after a sign-off run
+clock-report: views
+	$(OPENROAD) scripts/clock_report.tcl
 
 clean:
 	rm -rf $(BUILD)
