@@ -122,7 +122,8 @@ proc clock_branch_source {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [$inst getName]
+      regsub {_clone_[0-9]+$} [$inst getName] {} name
+      return $name
     }
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} {

@@ -31,468 +31,436 @@ puts "cts: [dict size $sram_pins] SRAMs taken off the register tree"
 write_register_branches $block $build_dir/register_branches.txt
 
 # Register tree
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets
-set_propagated_clock [all_clocks]
+# The tree is built here from the placed registers rather than by the stock builder. Every register
+# lies the same number of stages below its clock's root: a leaf of at most 8 registers, a level of
+# at most 8 leaves, then a gate buffer behind either the register group's clock gate or, for
+# ungated registers, a small buffer in the gate's place. Above that the gates are grouped by place
+# into taps and the taps into a top level, with the same number of repeaters on every edge of a
+# level, and a trunk from the port to the root.
+set buffer_masters {}
+foreach size {2 4 8 16} {
+  lappend buffer_masters [list $size [[ord::get_db] findMaster sg13g2_buf_$size]]
+}
+set input_cap [dict create sg13g2_buf_1 2.3 sg13g2_buf_2 2.6 sg13g2_buf_4 3.7 sg13g2_buf_8 8.6 \
+  sg13g2_buf_16 17.0 sg13g2_slgcp_1 5.0]
+set register_cap 3.0
+set wire_cap 0.145
+set drive_cap 12.0
+set clone_spread 700.0
+set region_size 512
+set repeater_step 700.0
 
-# Leaf buffers among their registers
-# The tree builder clusters the sinks of a net only above 200 of them, so every gated branch of
-# fewer registers is an H-tree whose last buffers stand on the tree's grid points and drive their
-# registers from there (run 05: 1,690 registers more than 150 um from the buffer that drove them,
-# up to 1,428 um, most of them in the centroid's holding slots). Each buffer that drives registers
-# alone is moved to the centre of its registers, so that the long wire carries one load from the
-# level above instead of eight to the clock pins.
-set moved 0
-set register_distance 0.0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    continue
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc item_cap {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[dict exists $::input_cap [$master getName]]} {
+    return [dict get $::input_cap [$master getName]]
   }
-  set sinks {}
-  set only_registers 1
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
-      set only_registers 0
-      break
-    }
-    lappend sinks [$iterm getInst]
+  return $::register_cap
+}
+
+# Groups of at most 8 by recursive bisection
+# Points are {x y item}. Each cut runs across the longer side of the group's box and splits the
+# points in proportion to the groups on either side.
+proc bisect {points count} {
+  if {$count <= 1 || [llength $points] <= 1} {
+    return [list $points]
   }
-  if {!$only_registers || ![llength $sinks]} {
-    continue
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set first [expr {$count / 2}]
+  set split [expr {max(1, int(round(double([llength $points]) * $first / $count)))}]
+  return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $first] \
+    [bisect [lrange $sorted $split end] [expr {$count - $first}]]]
+}
+
+proc clusters {points} {
+  return [bisect $points [expr {int(ceil([llength $points] / 8.0))}]]
+}
+
+# Groups of at most 8 that also fit within the spread limit, for gate clones
+proc regions {points limit} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $::region_size && $spread <= $limit} {
+    return [list $points]
   }
+  set result {}
+  foreach half [bisect $points 2] {
+    lappend result {*}[regions $half $limit]
+  }
+  return $result
+}
+
+# Centre of the smallest diamond round the points, so that the longest wire is as short as it can be
+proc middle {points} {
+  set us [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+  set vs [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+  set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+  set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+  return [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+}
+
+proc centre {points} {
   set x 0.0
   set y 0.0
-  foreach sink $sinks {
-    set box [$sink getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0] / [llength $points]}]
+    set y [expr {$y + [lindex $point 1] / [llength $points]}]
   }
-  lassign [$inst getLocation] buffer_x buffer_y
-  set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-  if {$distance < 50 * $dbu} {
-    continue
-  }
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  incr moved
-  set register_distance [expr {$register_distance + $distance / $dbu}]
+  return [list $x $y]
 }
-puts [format "cts: %d leaf buffers moved to the centre of their registers, %.0f um on average" \
-  $moved [expr {$moved ? $register_distance / $moved : 0}]]
-detailed_placement
 
-# Registers on the tree's inner nets, and far from their leaf
-# A register can be left on a net of the tree that also drives buffers of the level below, so
-# that its clock comes straight from an inner buffer (run 07: one loader register 330 um from its
-# driver, round a bank, at 192 ps of clock-pin slew at the typical corner), or on a leaf whose
-# other registers lie far away (a trial on run 09's build: a clip register 1,130 um from its leaf,
-# 161 ps). Each such register is moved to the nearest leaf net of the same branch (the same gate,
-# or the port) within 100 um that has fewer than 8 loads. Run 10 moved registers across branches,
-# onto other gates' clocks, and the final netlist failed gate-level simulation.
-set leaf_nets {}
-set inner_registers {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
+# Buffer sized for its load
+# The load is the pins' capacitance and a star of wire from the buffer to each load; the smallest
+# buffer whose drive covers it at about 20 fF for each unit of size is taken.
+proc sized_master {x y points} {
+  set cap 0.0
+  foreach point $points {
+    lassign $point load_x load_y iterm
+    set cap [expr {$cap + [item_cap $iterm] + $::wire_cap * (abs($load_x - $x) + abs($load_y - $y))}]
   }
-  set registers {}
-  set loads 0
-  set inner 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    set master [[$iterm getInst] getMaster]
-    if {[string match clkload* [[$iterm getInst] getName]]} {
-      continue
-    }
-    if {[$master isBlock] || [regexp {^sg13g2_(buf_|s?lgcp_)} [$master getName]]} {
-      set inner 1
-    } else {
-      lappend registers $iterm
+  foreach pair $::buffer_masters {
+    lassign $pair size master
+    if {$cap <= $size * $::drive_cap} {
+      return $master
     }
   }
-  if {$inner} {
-    lappend inner_registers {*}$registers
-    continue
-  }
+  return $master
+}
 
-  # A leaf's registers far from its buffer, which stands at their centre, are moved too
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set near {}
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
-      lappend inner_registers $iterm
-    } else {
-      lappend near $iterm
-    }
-  }
-  if {[llength $near]} {
-    lappend leaf_nets [list $net [$driver getInst] $loads]
-  }
+proc place_cell {inst x y} {
+  $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
 }
-# A leaf's load count stays at its whole count until the end of the step, since a far register
-# that finds no leaf stays where it is (run 11: a leaf of 8 took a ninth register this way).
-proc branch_source {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return [$net getName]
-}
-set reattached 0
-foreach iterm $inner_registers {
-  lassign [[$iterm getInst] getLocation] x y
-  set source [branch_source [$iterm getNet]]
-  set best ""
-  set best_distance [expr {100 * $dbu}]
-  set index 0
-  foreach leaf $leaf_nets {
-    lassign $leaf net driver count
-    if {$count < 8 && [branch_source $net] eq $source} {
-      lassign [$driver getLocation] leaf_x leaf_y
-      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-    }
-    incr index
-  }
-  if {$best eq ""} {
-    continue
-  }
-  lassign [lindex $leaf_nets $best] net driver count
-  $iterm disconnect
-  $iterm connect $net
-  lset leaf_nets $best 2 [expr {$count + 1}]
-  incr reattached
-}
-puts "cts: [llength $inner_registers] registers on inner nets of the tree or far from their leaf, $reattached moved to a leaf net"
 
-# Registers still far from their driver
-# A register that found no leaf of its branch nearby stays on a wire from its old driver (run 11: a
-# clip register 1,133 um from the leaf that drove it alone, 158 ps of clock-pin slew at typical).
-# Such registers get a buffer beside them on the same net, one for each group within 100 um.
-set far_master [[ord::get_db] findMaster sg13g2_buf_4]
-set far_buffers 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [string match clkload* [$inst getName]] ||
-        [[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf_|s?lgcp_)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
-      lappend far $iterm
-    }
-  }
-  while {[llength $far]} {
-    lassign [[[lindex $far 0] getInst] getLocation] seed_x seed_y
-    set group {}
-    set rest {}
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
-      if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= 100 * $dbu} {
-        lappend group $iterm
-      } else {
-        lappend rest $iterm
-      }
-    }
-    set far $rest
-    set x 0.0
-    set y 0.0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] register_x register_y
-      set x [expr {$x + double($register_x) / [llength $group]}]
-      set y [expr {$y + double($register_y) / [llength $group]}]
-    }
-    set name clkbuf_far_$far_buffers
-    set buffer [odb::dbInst_create $block $far_master $name]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set far_net [odb::dbNet_create $block $name]
-    $far_net setSigType CLOCK
-    foreach iterm $group {
+proc drive {inst output_name points} {
+  set net [odb::dbNet_create $::block $output_name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach point $points {
+    set iterm [lindex $point 2]
+    if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
-      $iterm connect $far_net
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $far_net
-    incr far_buffers
+    $iterm connect $net
   }
+  return $net
 }
-puts "cts: $far_buffers buffers beside registers left far from their driver"
 
-# Ungated registers against gated ones
-# The tree builder treats each clock gate as a macro and pads the branch of the ungated registers
-# with a chain of delay buffers to match the gated subtrees, by its own delay model. Timed, that
-# chain came out 0.77 ns too long at the slow corner once routed and extracted (run 04). Buffers of
-# the chain are taken out, nearest the root first, until the ungated registers' mean arrival
-# meets the gated ones'.
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return NULL
+# A buffer at the centre of its loads; returns its input as a point
+proc add_buffer {name points {master ""} {location ""}} {
+  if {$location eq ""} {
+    set location [centre $points]
   }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      return $driver
-    }
-  }
-  return NULL
-}
-proc load_count {net} {
-  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-}
-# Registers by the first cell above them in the tree that is not a buffer: a gate, or the port
-set gated_of_net [dict create]
-proc register_is_gated {iterm} {
-  set trail {}
-  set gated 0
-  while {1} {
-    set net [$iterm getNet]
-    if {[dict exists $::gated_of_net [$net getName]]} {
-      set gated [dict get $::gated_of_net [$net getName]]
-      break
-    }
-    lappend trail [$net getName]
-    set driver [clock_driver $iterm]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set gated 1
-      break
-    }
-    set iterm [$inst findITerm A]
-  }
-  foreach name $trail {
-    dict set ::gated_of_net $name $gated
-  }
-  return $gated
-}
-proc register_arrivals {} {
-  set arrivals [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set arrivals [get_full_name $pin] [dict get $corners slow]
-  }
-  return $arrivals
-}
-set register_clock_pins {}
-foreach name [dict keys [register_arrivals]] {
-  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "cts: no instance $inst_name"
-  }
-  lappend register_clock_pins [list $name [$inst findITerm $pin_name]]
-}
-set ungated_pins {}
-set gated_pins {}
-foreach pair $register_clock_pins {
-  lassign $pair name iterm
-  if {[register_is_gated $iterm]} {
-    lappend gated_pins $name
+  lassign $location x y
+  if {$master eq ""} {
+    set master [sized_master $x $y $points]
   } else {
-    lappend ungated_pins $name
+    set master [[ord::get_db] findMaster $master]
   }
+  set inst [odb::dbInst_create $::block $master $name]
+  place_cell $inst $x $y
+  drive $inst $name $points
+  incr ::tree_buffers
+  return [list $x $y [$inst findITerm A]]
 }
-puts "cts: [llength $ungated_pins] ungated and [llength $gated_pins] gated registers"
 
-# The chain: buffers that drive one load each, from the ungated branch's point of separation down
-set chain {}
-set iterm [lindex [lsearch -exact -inline -index 0 $register_clock_pins [lindex $ungated_pins 0]] 1]
-set path {}
-while {[set driver [clock_driver $iterm]] ne "NULL"} {
-  set inst [$driver getInst]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    break
+# Points on an L-shaped path between two places, away from the macros where the corner allows
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
   }
-  lappend path $inst
-  set iterm [$inst findITerm A]
+  return 0
 }
-# The path runs from the register up to the root; the chain is the run of single-load buffers just
-# below the highest buffer whose net also feeds a gated branch.
-set separated 0
-foreach inst [lreverse $path] {
-  set output [[$inst findITerm X] getNet]
-  if {!$separated} {
-    set input [[$inst findITerm A] getNet]
-    set feeds_gate 0
-    foreach load [$input getITerms] {
-      if {[$load isInputSignal] && [$load getInst] ne $inst} {
-        set feeds_gate 1
+proc path_points {from to count} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {[inside_macro $x1 $y0] && ![inside_macro $x0 $y1]} {
+    return [waypoint_points [list $from [list $x0 $y1] $to] $count]
+  }
+
+  # A rise that would cross a bank goes up its nearer side instead, since Metal4 is blocked there
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x1 > $left && $x1 < $right && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+      set side [expr {$x1 - $left < $right - $x1 ? $left - 3 : $right + 3}]
+      return [waypoint_points [list $from [list $side $y0] [list $side $y1] $to] $count]
+    }
+  }
+  return [waypoint_points [list $from [list $x1 $y0] $to] $count]
+}
+proc waypoint_points {waypoints count} {
+  set lengths {}
+  set total 0.0
+  foreach a [lrange $waypoints 0 end-1] b [lrange $waypoints 1 end] {
+    set length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set travel [expr {$total * $k / ($count + 1)}]
+    foreach a [lrange $waypoints 0 end-1] b [lrange $waypoints 1 end] length $lengths {
+      if {$travel <= $length || $b eq [lindex $waypoints end]} {
+        set fraction [expr {$length > 0 ? min(1.0, $travel / $length) : 0.0}]
+        lappend points [list [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}] \
+          [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]]
+        break
+      }
+      set travel [expr {$travel - $length}]
+    }
+  }
+  return $points
+}
+
+# Registers of one branch: leaves, a level above them, and the gate or its stand-in
+# Returns the inputs of the gates, or of the stand-ins, as points.
+proc build_branch {prefix registers gate} {
+  set inputs {}
+  set clone 0
+  foreach region [regions $registers $::clone_spread] {
+    set leaves {}
+    foreach group [clusters $region] {
+      lappend leaves [add_buffer ${prefix}_leaf_[incr ::leaf_count] $group]
+    }
+    set middles {}
+    foreach group [clusters $leaves] {
+      lappend middles [add_buffer ${prefix}_mid_[incr ::middle_count] $group]
+    }
+    set gate_buffer [add_buffer ${prefix}_gatebuf_[incr ::gate_buffer_count] $middles]
+    lassign $gate_buffer x y
+    if {$gate eq ""} {
+      lappend inputs [add_buffer ${prefix}_stand_in_[incr ::stand_in_count] [list $gate_buffer] sg13g2_buf_1]
+      continue
+    }
+    if {$clone == 0} {
+      set cell $gate
+      [lindex $gate_buffer 2] connect [[$gate findITerm GCLK] getNet]
+    } else {
+      set cell [odb::dbInst_create $::block [$gate getMaster] [$gate getName]_clone_$clone]
+      foreach iterm [$gate getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $name ne "CLK" && [$iterm getNet] ne "NULL"} {
+          [$cell findITerm $name] connect [$iterm getNet]
+        }
+      }
+      drive_gate $cell [$gate getName]_clone_$clone [lindex $gate_buffer 2]
+      incr ::clones
+    }
+    place_cell $cell $x $y
+    set clock_pin [$cell findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    lappend inputs [list $x $y $clock_pin]
+    incr clone
+  }
+  return $inputs
+}
+proc drive_gate {cell name load} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$cell findITerm GCLK] connect $net
+  $load connect $net
+}
+
+# Root on the channel's centre line, where its longest edge is shortest
+proc root_place {points west east y} {
+  set best ""
+  for {set x $west} {$x <= $east} {set x [expr {$x + 10}]} {
+    set longest 0.0
+    foreach point $points {
+      set longest [expr {max($longest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    if {$best eq "" || $longest < $best} {
+      set best $longest
+      set best_x $x
+    }
+  }
+  return [list $best_x $y]
+}
+
+# Top of one clock: taps over the gates, levels up to the root, repeaters on long edges, trunk
+proc build_top {prefix inputs port root_location waypoints} {
+  set levels {}
+  set index -1
+  set nodes [lmap input $inputs {list [lindex $input 0] [lindex $input 1] [incr index]}]
+  while {[llength $nodes] > 1} {
+    set groups [clusters $nodes]
+    set parents [lmap group $groups {middle $group}]
+    if {[llength $groups] == 1 && $root_location ne ""} {
+      set parents [list [root_place [lindex $groups 0] {*}$root_location]]
+    }
+    lappend levels [list $groups $parents]
+    if {[llength $groups] == 1} {
+      puts [format "cts: %s root at (%.0f, %.0f) um" $prefix {*}[lindex $parents 0]]
+    }
+    set index -1
+    set nodes [lmap parent $parents {concat $parent [incr index]}]
+  }
+
+  set level 0
+  set nodes $inputs
+  foreach entry $levels {
+    lassign $entry groups parents
+    set longest 0.0
+    foreach group $groups parent $parents {
+      foreach point $group {
+        set longest [expr {max($longest, abs([lindex $point 0] - [lindex $parent 0]) + abs([lindex $point 1] - [lindex $parent 1]))}]
       }
     }
-    if {!$feeds_gate} {
-      continue
+    set repeaters [expr {max(0, int(ceil($longest / $::repeater_step)) - 1)}]
+    puts [format "cts: %s level %d, %d buffers over %d loads, longest edge %.0f um, %d repeaters an edge" \
+      $prefix $level [llength $groups] [llength [concat {*}$groups]] $longest $repeaters]
+    set next {}
+    set index 0
+    foreach group $groups parent $parents {
+      set loads {}
+      foreach planned $group {
+        set point [lindex $nodes [lindex $planned 2]]
+        set spots [path_points $parent $point $repeaters]
+        for {set k [expr {$repeaters - 1}]} {$k >= 0} {incr k -1} {
+          set point [add_buffer ${prefix}_repeat_${level}_[incr ::repeater_count] [list $point] sg13g2_buf_16 [lindex $spots $k]]
+        }
+        lappend loads $point
+      }
+      lappend next [add_buffer ${prefix}_top_${level}_$index $loads sg13g2_buf_16 $parent]
+      incr index
     }
-    set separated 1
+    set nodes $next
+    incr level
   }
-  if {[load_count $output] != 1} {
-    break
-  }
-  lappend chain $inst
-}
-puts "cts: [llength $chain] single-load buffers head the ungated branch: [lmap inst $chain {$inst getName}]"
 
-# Each timing update of the whole tree takes minutes, so the number of buffers to take out is set
-# from one reading: the lateness over the chain's mean delay per buffer, rounded down. Wires
-# estimated from placement read the ungated branch 0.25 ns earlier against the gated ones than the
-# routed tree does with the kit's pattern rules (run 05: -0.19 ns here, +0.07 ns at sign-off), so
-# the target is the ungated registers 0.25 ns early by this estimate.
-set routed_offset -0.25e-9
-estimate_parasitics -placement
-proc group_difference {} {
-  set arrivals [register_arrivals]
-  foreach group {ungated gated} {
-    set sum 0.0
-    foreach name [set ::${group}_pins] {
-      set sum [expr {$sum + [dict get $arrivals $name]}]
+  # Trunk
+  set root [lindex $nodes 0]
+  set point $root
+  if {[llength $waypoints]} {
+    set length 0.0
+    set route [concat $waypoints [list [lrange $root 0 1]]]
+    foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+      set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
     }
-    set mean($group) [expr {$sum / [llength [set ::${group}_pins]]}]
-  }
-  return [expr {$mean(ungated) - $mean(gated)}]
-}
-set difference [group_difference]
-set chain_delay [expr {[pin_arrival "[[lindex $chain end] getName]/X" clk slow] -
-  [pin_arrival "[[lindex $chain 0] getName]/A" clk slow]}]
-set buffer_delay [expr {$chain_delay / [llength $chain]}]
-set removed [expr {min([llength $chain], max(0, int(floor(($difference - $routed_offset) / $buffer_delay))))}]
-puts [format "cts: ungated registers later than gated ones by %.3f ns (slow); the chain's buffers take %.3f ns each; %d taken out" \
-  [expr {$difference * 1e9}] [expr {$buffer_delay * 1e9}] $removed]
-foreach inst [lrange $chain 0 [expr {$removed - 1}]] {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach load [$output getITerms] {
-    if {[$load getInst] ne $inst} {
-      $load disconnect
-      $load connect $input
+    set count [expr {max(0, int(ceil($length / $::trunk_step)) - 1)}]
+    set spots [concat [list [lindex $route 0]] [waypoint_points $route $count]]
+    incr count
+    for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+      set point [add_buffer ${prefix}_trunk_$k [list $point] sg13g2_buf_16 [lindex $spots $k]]
     }
+    puts [format "cts: %s trunk of %.0f um, %d buffers ahead of the root" $prefix $length $count]
+    set ::trunk_buffers $count
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  [lindex $point 2] connect [$port getNet]
 }
-estimate_parasitics -placement
-puts [format "cts: ungated registers later than gated ones by %.3f ns (slow) after the chain was shortened" \
-  [expr {[group_difference] * 1e9}]]
 
-# Gated branches against the mean
-# Each gate's branch is balanced by the tree builder's own delay model, and the branches came out
-# up to 0.76 ns apart at the slow corner once routed (run 05: 2.65 ns at the solve's sums, 3.41 ns
-# at a holding slot). A gate whose registers arrive more than 0.1 ns before the mean of all
-# registers gets buffers at its clock input for the difference, in three rounds, each sized by the
-# delay that the buffers of the round before gave.
-proc clock_gate_of {iterm} {
-  while {[set driver [clock_driver $iterm]] ne "NULL"} {
-    set inst [$driver getInst]
+# Branches of each clock
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[um [$box xMin]] - 12}] [expr {[um [$box yMin]] - 12}] \
+      [expr {[um [$box xMax]] + 12}] [expr {[um [$box yMax]] + 12}]]
+  }
+}
+set trunk_step 600.0
+set tree_buffers 0
+set clones 0
+foreach name {clk cfg_clk} {
+  set port [$block findBTerm $name]
+  set gates {}
+  set registers {}
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
     if {[string match sg13g2_slgcp_* $master]} {
-      return $inst
+      lappend gates $inst
+    } elseif {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* $master]} {
+      error "cts: unexpected load [$inst getName] ($master) on $name"
+    } else {
+      lappend registers [list [um $x] [um $y] $iterm]
     }
-    if {![string match sg13g2_buf_* $master]} {
-      return NULL
-    }
-    set iterm [$inst findITerm A]
   }
-  return NULL
+  set inputs {}
+  if {[llength $registers]} {
+    lappend inputs {*}[build_branch ${name}_tree $registers ""]
+  }
+  foreach gate $gates {
+    set gated {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf_|s?lgcp_)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        error "cts: unexpected load [$inst getName] below [$gate getName]"
+      }
+      lassign [$inst getLocation] x y
+      lappend gated [list [um $x] [um $y] $iterm]
+    }
+    lappend inputs {*}[build_branch ${name}_tree $gated $gate]
+  }
+  puts "cts: $name, [llength $registers] ungated registers, [llength $gates] gates, [llength $inputs] gates and stand-ins after cloning"
+
+  # The root of clk stands on the bank channel's centre line, since the registers' weighted centre
+  # falls on a bank. The trunk runs east from the port along the port's row to the west side of the
+  # cluster, down to the channel and east along it.
+  if {$name eq "clk"} {
+    set lower_top 0.0
+    set upper_bottom 1e9
+    set cluster_west 1e9
+    set cluster_east 0.0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y1 - $y0 > 200 && $y1 < 800} {
+        set cluster_west [expr {min($cluster_west, $x0)}]
+        set cluster_east [expr {max($cluster_east, $x1)}]
+        if {$y0 < 100} {
+          set lower_top [expr {max($lower_top, $y1)}]
+        } else {
+          set upper_bottom [expr {min($upper_bottom, $y0)}]
+        }
+      }
+    }
+    set channel_y [expr {($lower_top + $upper_bottom) / 2}]
+    set root [list [expr {$cluster_west + 30}] [expr {$cluster_east - 30}] $channel_y]
+    set pin_box [$port getBBox]
+    set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set west_x [expr {$cluster_west - 15}]
+    set waypoints [list [list [expr {[um [$pin_box xMax]] + 20}] $pin_y] [list $west_x $pin_y] [list $west_x $channel_y]]
+    build_top ${name}_tree $inputs $port $root $waypoints
+  } else {
+    build_top ${name}_tree $inputs $port "" {}
+  }
 }
-set gate_pins [dict create]
-foreach pair $register_clock_pins {
-  lassign $pair name iterm
-  set gate [clock_gate_of $iterm]
-  if {$gate ne "NULL"} {
-    dict lappend gate_pins [$gate getName] $name
-  }
-}
-proc gate_means {} {
-  set arrivals [register_arrivals]
-  set total 0.0
-  dict for {name time} $arrivals {
-    set total [expr {$total + $time}]
-  }
-  set means [dict create all [expr {$total / [dict size $arrivals]}]]
-  dict for {gate names} $::gate_pins {
-    set sum 0.0
-    foreach name $names {
-      set sum [expr {$sum + [dict get $arrivals $name]}]
-    }
-    dict set means $gate [expr {$sum / [llength $names]}]
-  }
-  return $means
-}
-set gate_buffer_delay 0.1e-9
-set gate_buffers [dict create]
-set means [gate_means]
-for {set round 0} {$round < 3} {incr round} {
-  set target [dict get $means all]
-  set added [dict create]
-  dict for {gate names} $gate_pins {
-    set early [expr {$target - [dict get $means $gate]}]
-    set count [expr {int(round($early / $gate_buffer_delay))}]
-    if {$early < 0.1e-9 || $count < 1} {
-      continue
-    }
-    set location [lmap value [[$block findInst $gate] getLocation] {expr {double($value) / $dbu}}]
-    for {set k 0} {$k < $count} {incr k} {
-      set index [dict size $gate_buffers]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $gate/CLK] -location $location \
-        -buffer_name clock_gate_delay_$index -net_name clock_gate_delayed_$index
-      dict set gate_buffers $index $gate
-    }
-    dict set added $gate $count
-  }
-  if {![dict size $added]} {
-    break
-  }
-  estimate_parasitics -placement
-  set before $means
-  set means [gate_means]
-  set gained 0.0
-  set buffers 0
-  dict for {gate count} $added {
-    set gained [expr {$gained + [dict get $means $gate] - [dict get $before $gate]}]
-    incr buffers $count
-  }
-  set gate_buffer_delay [expr {max(0.02e-9, $gained / $buffers)}]
-  puts [format "cts: round %d, %d buffers ahead of %d gates, %.3f ns a buffer" $round $buffers \
-    [dict size $added] [expr {$gate_buffer_delay * 1e9}]]
-}
+puts "cts: $tree_buffers tree buffers, $clones gate clones"
+set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+report_clock_arrival clk
+report_clock_arrival cfg_clk
 
 # Early SRAM branch
-# Each SRAM gets a buffer chain from the port, first along the west side to the height of its
-# clock pins and then across to them, with a buffer every 200 um. The last buffer sits just
-# outside the macro's pin edge and drives its clock pins alone.
-set tree_loads [$clock_net getITerms]
-set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
-set step [expr {200.0 * $dbu}]
-set port_box [$clock_port getBBox]
-set start_x [expr {[$port_box xMax] + round(30 * $dbu)}]
-set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+# Each SRAM gets a buffer chain off the trunk's last buffer before the root, at the west side of the
+# bank cluster, first up or down to the height of its clock pins and then across to them, with a
+# buffer every 600 um or less. The last buffer sits just outside the macro's pin edge and drives
+# its clock pins alone.
+set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+set step [expr {600.0 * $dbu}]
+set trunk_end [$block findInst clk_tree_trunk_[expr {$trunk_buffers - 1}]]
+lassign [$trunk_end getLocation] start_x start_y
+set tree_loads [lmap iterm [[[$trunk_end findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
 proc add_branch_buffer {name x y input} {
   set inst [odb::dbInst_create $::block $::branch_master $name]
@@ -504,6 +472,9 @@ proc add_branch_buffer {name x y input} {
   [$inst findITerm X] connect $output
   return $output
 }
+
+# The branch's own head beside the trunk keeps the five chains' wire off the root's net
+set trunk_net [add_branch_buffer clock_sram_head $start_x $start_y [[$trunk_end findITerm X] getNet]]
 
 set leaf_nets [dict create]
 set index 0
@@ -525,7 +496,7 @@ dict for {inst iterms} $sram_pins {
   set rise [expr {abs($end_y - $start_y)}]
   set length [expr {$rise + abs($pin_x - $start_x)}]
   set count [expr {max(1, int(ceil($length / $step)))}]
-  set net $clock_net
+  set net $trunk_net
   for {set k 1} {$k <= $count} {incr k} {
     set travel [expr {$length * $k / $count}]
     if {$travel <= $rise} {
@@ -555,9 +526,10 @@ proc sram_lead {inst corner} {
 # Lead of about 1.0 ns at the slow corner once routed
 # A branch that arrives too late for the lead delays the whole register tree at its root, and one
 # that arrives too early gets buffers in front of its SRAM. Routed and extracted, the lead came out
-# 0.32 ns shorter than this estimate (run 05: 0.987 to 1.061 ns here, 0.668 to 0.718 ns after
-# detailed routing), so the estimate aims at 1.3 ns.
-set lead_target 1.3e-9
+# about 0.5 ns shorter than this estimate, since the estimate reads the tree's long upper wires at
+# the resistance of the lower layers (run 14: 1.13 to 1.27 ns here, 0.69 to 0.76 ns after detailed
+# routing), so the estimate aims at 1.5 ns.
+set lead_target 1.5e-9
 set lead_tolerance 0.1e-9
 for {set round 0} {$round < 20} {incr round} {
   set shortest [tcl::mathfunc::min {*}[lmap inst [dict keys $sram_pins] {sram_lead $inst slow}]]
@@ -586,6 +558,14 @@ dict for {inst net} $leaf_nets {
   }
 }
 detailed_placement
+
+# Places of the trunk, the top levels and the SRAM branch
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_tree_(trunk|top|repeat)|clock_(sram|root))} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts [format "cts: %-36s %-14s at (%.0f, %.0f) um" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
+  }
+}
 
 # Constraints against the built tree
 # Port budgets follow the registers' mean clock arrival once the tree exists, so the SDC is read

@@ -16,13 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_arguments [list -output_drc $build_dir/detail_route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
-# Antennas
-# Diodes placed here need another routing pass, so the loop is short.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_arguments
-}
-check_antennas -report_file $build_dir/detail_route_antennas.rpt
+repair_routed_antennas $route_arguments $build_dir/detail_route_antennas.rpt
 
 # Violations left by the router
 set violations 0

@@ -1,7 +1,7 @@
 # Timing ECO on the routed block, one round a session
 #
 # ECO_ROUND=1 starts from the detailed route stage's database and parasitics, and also gives the
-# ports and far clock leaves their buffers. ECO_ROUND=2 starts from the first round's result and
+# ports their buffers. ECO_ROUND=2 starts from the first round's result and
 # its own extraction, since the first round repairs new and changed nets on placement estimates
 # (on run 05 that left 0.02 ns of setup and 0.09 ns of hold once extracted). Each round runs in a
 # session of its own because extraction drops the router's patches from the loaded database.
@@ -54,7 +54,6 @@ proc record_cells {} {
 record_cells
 
 set port_buffers 0
-set leaf_buffers 0
 if {$round == 1} {
   # Port buffers
   # Each signal port gets a buffer of its own between the pin and the logic, so that the block's
@@ -106,53 +105,10 @@ if {$round == 1} {
     incr port_buffers
   }
   puts "eco: $port_buffers port buffers"
-
-  # Clock leaves far from their registers
-  # Where legalization pushed a leaf buffer of the tree away from its registers (run 04: 300 um, with
-  # 0.36 ns of slew at the registers' clock pins), a buffer placed among the registers takes them
-  # over, and the leaf buffer drives that one buffer.
-  set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-  set dbu [$block getDbUnitsPerMicron]
-  set leaf_buffers 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {![llength $sinks]} {
-      continue
-    }
-    set x 0.0
-    set y 0.0
-    foreach iterm $sinks {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
-    }
-    lassign [$inst getLocation] leaf_x leaf_y
-    if {abs($x - $leaf_x) + abs($y - $leaf_y) < 200 * $dbu} {
-      continue
-    }
-    set name [$inst getName]_near
-    set near [odb::dbInst_create $block $leaf_master $name]
-    $near setLocation [expr {int($x)}] [expr {int($y)}]
-    $near setPlacementStatus PLACED
-    set near_net [odb::dbNet_create $block $name]
-    $near_net setSigType CLOCK
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $near_net
-    }
-    [$near findITerm A] connect $net
-    [$near findITerm X] connect $near_net
-    incr leaf_buffers
-  }
-  puts "eco: $leaf_buffers clock leaves given a buffer among their registers"
 }
 
 global_connect
-if {$port_buffers || $leaf_buffers} {
+if {$port_buffers} {
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $build_dir/${start}_$corner.spef
@@ -249,11 +205,7 @@ proc place_and_route_changes {} {
     puts "eco: $rerouted nets at the remaining markers routed again"
     detailed_route {*}$route_arguments
   }
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_arguments
-  }
-  check_antennas -report_file $build_dir/eco_antennas.rpt
+  repair_routed_antennas $route_arguments $build_dir/eco_antennas.rpt
   set violations 0
   if {[file exists $build_dir/eco_drc.rpt]} {
     set file [open $build_dir/eco_drc.rpt]
@@ -270,8 +222,7 @@ set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations at the round's start"
-if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $port_buffers == 0 &&
-    $leaf_buffers == 0} {
+if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $port_buffers == 0} {
   puts "eco: round $round finds no violations, the routed block is kept"
   global_route -end_incremental
   if {$round == 1} {

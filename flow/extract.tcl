@@ -46,3 +46,13 @@ proc extract_corner {corner spef} {
   close $in
   close $out
 }
+
+# Antennas on the routed block
+# Diodes placed here need another routing pass, so the loop is short.
+proc repair_routed_antennas {route_arguments report} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_arguments
+  }
+  check_antennas -report_file $report
+}
