@@ -34,7 +34,7 @@ endef
 
 .PHONY: synth floorplan scan pdn global_place place
 .PHONY: ci-flow ci-early ci-function ci-floorplan check-balance check-fanout check-xprop check-scan clean
-.PHONY: check-routed-floorplan check-routed-balance check-routed-fanout check-clocks clock-report
+.PHONY: check-routed-floorplan check-routed-balance check-routed-fanout check-clocks clock-report clock-picture
 .PHONY: signoff
 
 synth:
@@ -188,6 +188,14 @@ check-clocks: views
 # Cells, wire, gates, stage delays and power of the routed tree, after a sign-off run
 clock-report: views
 	$(OPENROAD) scripts/clock_report.tcl
+
+# Layout picture of the clk and cfg_clk trees of DB (by default the final database) in PNG
+clock-picture: PNG ?= $(BUILD)/clock_tree.png
+clock-picture:
+	geometry=$$(mktemp); \
+	trap "rm -f $$geometry" EXIT; \
+	DB=$(DB) OUT=$$geometry $(OPENROAD) scripts/clock_picture.tcl; \
+	$${PYTHON_EXE:-python3} scripts/clock_picture.py $$geometry $(PNG)
 
 clean:
 	rm -rf $(BUILD)

@@ -27,7 +27,8 @@ power figure::
 
 The picture draws a line from each driver of the ``clk`` tree to each of its loads, coloured by
 the level of the load, over the rows (grey) and the SRAMs (blue). Clock gates are black squares,
-and the SRAM branch is magenta.
+the SRAM branch is magenta and the ``cfg_clk`` tree brown. It is drawn by ``make clock-picture
+DB=build/rse/final.odb PNG=runs/img/run13_clock_tree_1_0.png`` on run 12's build.
 
 Cells and wire by level
 -----------------------
