@@ -525,11 +525,11 @@ proc sram_lead {inst corner} {
 
 # Lead of about 1.0 ns at the slow corner once routed
 # A branch that arrives too late for the lead delays the whole register tree at its root, and one
-# that arrives too early gets buffers in front of its SRAM. Routed and extracted, the lead came out
-# about 0.5 ns shorter than this estimate, since the estimate reads the tree's long upper wires at
-# the resistance of the lower layers (run 14: 1.13 to 1.27 ns here, 0.69 to 0.76 ns after detailed
-# routing), so the estimate aims at 1.5 ns.
-set lead_target 1.5e-9
+# that arrives too early gets buffers in front of its SRAM. Sign-off read the lead within 0.07 ns
+# of this estimate (run 14: 1.13 to 1.27 ns here, 1.20 to 1.27 ns at sign-off), while the flow's
+# own extraction after routing read it 0.5 ns shorter. Each root buffer costs every register about
+# 0.1 ns, so the estimate aims at 0.9 ns, which the branch meets without one.
+set lead_target 0.9e-9
 set lead_tolerance 0.1e-9
 for {set round 0} {$round < 20} {incr round} {
   set shortest [tcl::mathfunc::min {*}[lmap inst [dict keys $sram_pins] {sram_lead $inst slow}]]
