@@ -142,8 +142,10 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A net named as its driver reads back from SPEF as a pin of that cell and loses its wire, so
+# the tree's nets take a suffix of their own
 proc drive {inst output_name points} {
-  set net [odb::dbNet_create $::block $output_name]
+  set net [odb::dbNet_create $::block ${output_name}_clock]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   foreach point $points {
@@ -270,7 +272,7 @@ proc build_branch {prefix registers gate} {
   return $inputs
 }
 proc drive_gate {cell name load} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
   $net setSigType CLOCK
   [$cell findITerm GCLK] connect $net
   $load connect $net
