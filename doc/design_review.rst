@@ -145,3 +145,43 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
      - serious
      - A row-0 scan runs when ``CENT_EN`` is set.
      - ``allocator`` and ``regs`` (row-0 stars in the first frame).
+
+Release 1.1
+-----------
+
+The clock tree of release 1.1 was reviewed once against the requirements and the rest of the plan,
+by reading. Two moderate findings changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The registers' weighted centre, about (1,250, 500) um, falls on the upper-left bank, where
+       no root buffer can stand and Metal4 is blocked, and a straight trunk east from the pin meets
+       the same bank row at x = 740 um.
+     - moderate
+     - Root on the bank channel's centre line, trunk through the south-west rows and east along the
+       channel, and the centroid branch up the west side of the bank cluster.
+     - The tree stage's report of buffer places and the tree pictures of runs 14 and 15: trunk
+       buffers at (21, 696), (480, 684) and (679, 427) um, root at (1,074, 363) um, the centroid
+       branch's repeaters at (684, 669) and (684, 495) um on run 15. Insertion delay and skew on the
+       routed block from ``make check-clocks`` and sign-off: 2.344 ns and 0.358 ns on run 14,
+       2.574 ns and 0.385 ns on run 15.
+   * - D2
+     - The shorter tree moves the block's clock latency against a chip top balanced on the 1.0
+       views, and the mean insertion delay does not measure the margin inside the block, since the
+       delay ahead of the first split is shared after pessimism removal.
+     - moderate
+     - The 1.1 timing models and integration notes give the new latency at both corners against
+       1.0's. A target on the delay below the first split (1.8 ns or less at slow), and a
+       port-register skew target of 0.2 ns.
+     - ``make check-clocks``: delay below the first split 1.606 ns on run 14 and 1.615 ns on run 15
+       (1.0: 3.018 ns). Sign-off ``clocks``: port-register skew 0.170 ns on run 14 and 0.169 ns on
+       run 15. The port timing of the 1.1 views waits for its release run.
+

@@ -362,11 +362,60 @@ under the 25 MHz test clocks. The flow therefore builds and repairs their trees,
 chains' hold, in a pass that reads the shift constraints with both ports released as inputs of
 ``clk`` with half its period. No multicycle path remains on them.
 
-The SRAM clock pins are fed by an early branch of the clock tree, about 1.0 ns ahead of the
-flip-flops at the slow corner once routed. The clock tree stage sets it to 1.3 ns on placement
-estimates, since the routed lead came out 0.32 ns shorter than that estimate (run 05). The banks' clock-to-output is 6.6 ns at the slow corner and their
-input holds are 0.85 to 1.0 ns, so this lead serves both. At the fast corner it shrinks to about
-0.2 to 0.4 ns, so hold buffers are budgeted on every bank input.
+Clock tree
+~~~~~~~~~~
+
+The flow builds the ``clk`` tree from the placed registers so that it is balanced by
+construction, and every register lies the same number of stages below the root. Registers are
+grouped by recursive bisection into leaves of at most 8, and leaves into middles of at most 8, each
+buffer at the centre of its loads and sized for them (``sg13g2_buf_2`` to ``sg13g2_buf_16``, about
+12 fF of load for each unit of drive). Above the middles stands the register group's clock gate,
+placed at the centre of its registers behind a gate buffer. A gate whose registers spread over
+more than 700 um (width plus height) or number more than 512 is cloned by region, each clone on the
+same enable and test enable. Ungated registers get a ``sg13g2_buf_1`` in the gate's place, so a
+gated and an ungated register see the same stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Level
+     - Fanout
+     - Place
+   * - trunk
+     - 1
+     - A ``sg13g2_buf_16`` at the ``clk`` pin and one every 600 um or less, east along the pin's
+       row to the bank cluster's west side, down it to the channel and east along it.
+   * - root
+     - 3
+     - On the bank channel's centre line, where the longest edge to the level below is shortest.
+       The registers' weighted centre falls on the upper-left bank, where no cell can stand.
+   * - top level, taps
+     - up to 8
+     - At the centre of the smallest diamond round their loads. Every edge of a level gets the
+       same number of repeaters (one above the taps), and an edge that would rise across a bank
+       goes up the bank's nearer side.
+   * - gate or stand-in, gate buffer
+     - 1, up to 8
+     - At the centre of the region's registers.
+   * - middle, leaf
+     - up to 8
+     - At the centre of their loads.
+
+The SRAM clock pins take a branch of their own off the trunk's last buffer, at the west side of
+the cluster, with a ``sg13g2_buf_16`` every 600 um or less and the last one just outside the
+macro's pin edge. The branch leads the registers' mean arrival by about 1.0 ns at the slow corner
+once routed. The tree stage aims at 0.9 ns on placement estimates, which sign-off read within
+0.07 ns (run 14). Buffers at the root, between the trunk and the register tree, delay every
+register when the branch is late, and ``sg13g2_buf_2`` at an SRAM delay a branch that is early.
+The banks' clock-to-output is 6.6 ns at the slow corner and their input holds are 0.85 to 1.0 ns,
+so this lead serves both. At the fast corner it shrinks to about 0.4 to 0.5 ns, so hold buffers
+are budgeted on every bank input.
+
+``cfg_clk`` has its own tree from the same builder, with its root near the port in the
+south-west. Clock gates are cloned and moved only within their own branch, and the tree stage and
+the ECO stop if any register's gate, or its clock port for an ungated register, differs from the
+one it had before the tree.
 
 Floorplan
 ---------

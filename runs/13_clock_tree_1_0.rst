@@ -374,6 +374,26 @@ The registers' clock pins, which are what the tree is for, take 1.46 mW, and the
 0.94 mW. The gates do their work: had every clock net toggled at 120 MHz, the register tree's 53.1
 pF of wire alone would take 9.2 mW, where the workload gives 2.97 mW.
 
+The clock check against 1.1's targets
+-------------------------------------
+
+``scripts/clock_tree.tcl`` (``make check-clocks``) now holds the targets of the 1.1 tree and fails
+above them. Run on run 12's routed database and views, it failed on three figures and exited with
+status 1::
+
+    clock tree: mean insertion delay slow 3.010 ns, limit 2.200 ns: FAIL
+    clock tree: register skew slow 0.818 ns, limit 0.400 ns: FAIL
+    clock tree: clock pin slew typical 50.4 ps at u_warp_stack.u_clip.w2_negative_high_carry\[15\]$_DFF_P_/CLK, 0 of 8534 pins over (8478 registers, 56 clock gates), limit 130.0 ps: PASS
+    clock tree: first split of the register tree at wire13782/X, 2 pins below the port, arrival slow 0.498 ns
+    clock tree: delay below first split slow 3.018 ns, limit 1.800 ns: FAIL
+    clock tree: SRAM lead slow 0.944 to 1.044 ns over 9 pins, limit 0.800 to 1.200 ns: PASS
+    clock tree: 3 figures fail or could not be read
+
+The first split is the buffer just after the port, where the ungated branch's delay chain leaves
+the rest of the tree, so nearly all of 1.0's insertion delay is unshared between launch and
+capture. The slew limit and the SRAM lead window were also seen to fail, on a copy of the script
+with the limits set to 45 ps and 0.95 ns, and a missing typical SPEF stops the check.
+
 Not measured
 ------------
 

@@ -128,3 +128,30 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
      - 1.30 (sign-off's cell area)
      - ``12_signoff_pass.rst``
+   * - 13
+     - measurement of run 12's routed tree, no stage run
+     - +0.227 (run 12)
+     - 0.00
+     - +0.076 fast (run 12)
+     - 0
+     - as run 12
+     - 1.30
+     - ``13_clock_tree_1_0.rst``
+   * - 14
+     - 1.1 tree from run 12's placement through a whole sign-off run: fails only the record check
+     - +0.291 (sign-off)
+     - 0.00
+     - +0.286 slow, +0.060 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
+     - 1.19 (sign-off's cell area)
+     - ``14_tree_by_construction.rst``
+   * - 15
+     - GDS, views and a whole sign-off run from an empty build folder: SIGNOFF PASS, ``check-clocks`` fails on mean insertion delay and SRAM lead
+     - +0.346 (sign-off)
+     - 0.00
+     - +0.248 slow, +0.061 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
+     - 1.19 (sign-off's cell area)
+     - ``15_tree_signoff_pass.rst``
