@@ -54,14 +54,15 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
        reports every rank.
      - Stage balance: 0.609 ns at synthesis, 1.204 ns at placement (run 01), 0.855 ns after the
        tree (run 02), 0.626 ns on the routed and extracted block (run 05), 0.881 ns on run 07's,
-       0.910 ns on run 12's (``make check-routed-balance``).
+       0.910 ns on run 12's, 0.611 ns on run 16's (``make check-routed-balance``).
    * - R6
      - A 7.5 ns rank fails once derate, uncertainty and scan setup are added.
      - moderate
      - Ranks sized below 6.2 ns at synthesis, which leaves room for routing.
      - Placed slow-corner timing (run 01), timing after the tree and at global route (run 02).
        Routed, extracted, 5% derates (sign-off's ``slack``): setup met in both modes at every
-       corner, worst +0.129 ns at the slow corner in run 05, +0.438 ns in run 07 and +0.227 ns in run 12.
+       corner, worst +0.129 ns at the slow corner in run 05, +0.438 ns in run 07, +0.227 ns in run 12
+       and +0.466 ns in run 16.
    * - R7
      - The bank cluster is 609.5 um tall against an H/2 of 607 to 618 um, with no room for halos.
      - serious
@@ -87,7 +88,7 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
      - moderate
      - ``n``, ``S``, ``p`` and the weights replicated, each copy with a keep attribute.
      - ``scripts/fanout.tcl``: 21 loads at most at synthesis (run 01), 22 loads at most on the final
-       databases of runs 05, 07 and 12 (``make check-routed-fanout``).
+       databases of runs 05, 07, 12 and 16 (``make check-routed-fanout``).
    * - R11
      - A 0.5 ns early SRAM clock misses the bank input holds, and a lead set at slow shrinks to
        0.2 ns at fast.
@@ -100,7 +101,9 @@ changed the plan, and each names the test or run that covers it. Bench runs are 
        slow and 0.489 to 0.534 ns at fast. In run 07's sign-off ``slack`` setup and hold are met in
        both modes at every corner, bank inputs and outputs included (worst hold +0.075 ns at fast).
        Run 12, which signed the block off, read 0.944 to 1.044 ns at slow and 0.486 to 0.528 ns
-       at fast, with setup and hold met at every corner (worst hold +0.076 ns at fast).
+       at fast, with setup and hold met at every corner (worst hold +0.076 ns at fast). With the
+       1.1 tree, run 16 read 0.830 to 1.000 ns at slow and 0.362 to 0.418 ns at fast, with setup
+       and hold met at every corner (worst hold +0.075 ns at fast).
    * - R12
      - SLOTS from 6 to 12 moves the count by -2,200 to +4,400, not by about 3,000 each way.
      - minor
@@ -170,9 +173,10 @@ by reading. Two moderate findings changed the plan.
        channel, and the centroid branch up the west side of the bank cluster.
      - The tree stage's report of buffer places and the tree pictures of runs 14 and 15: trunk
        buffers at (21, 696), (480, 684) and (679, 427) um, root at (1,074, 363) um, the centroid
-       branch's repeaters at (684, 669) and (684, 495) um on run 15. Insertion delay and skew on the
-       routed block from ``make check-clocks`` and sign-off: 2.344 ns and 0.358 ns on run 14,
-       2.574 ns and 0.385 ns on run 15.
+       branch's repeaters at (684, 669) and (684, 495) um on runs 15 and 16. Insertion delay and
+       skew on the routed block from ``make check-clocks`` and sign-off: 2.344 ns and 0.358 ns on
+       run 14, 2.574 ns and 0.385 ns on run 15 (with five root buffers), 2.097 ns and 0.352 ns on
+       run 16, the release run of 1.1.
    * - D2
      - The shorter tree moves the block's clock latency against a chip top balanced on the 1.0
        views, and the mean insertion delay does not measure the margin inside the block, since the
@@ -181,7 +185,9 @@ by reading. Two moderate findings changed the plan.
      - The 1.1 timing models and integration notes give the new latency at both corners against
        1.0's. A target on the delay below the first split (1.8 ns or less at slow), and a
        port-register skew target of 0.2 ns.
-     - ``make check-clocks``: delay below the first split 1.606 ns on run 14 and 1.615 ns on run 15
-       (1.0: 3.018 ns). Sign-off ``clocks``: port-register skew 0.170 ns on run 14 and 0.169 ns on
-       run 15. The port timing of the 1.1 views waits for its release run.
+     - ``make check-clocks``: delay below the first split 1.606 ns on run 14, 1.615 ns on run 15
+       and 1.595 ns on run 16 (1.0: 3.018 ns). Sign-off ``clocks``: port-register skew 0.170 ns on
+       run 14, 0.169 ns on run 15 and 0.165 ns on run 16. Port timing regenerated from run 16's
+       views, with the latency against 1.0's at both corners (``doc/integration.rst``, "Clock
+       latency from release 1.1").
 

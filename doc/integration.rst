@@ -9,9 +9,9 @@ come from the frame-store memory controller, which sits in the notch of the L an
 on the notch's two inner edges. The function behind the ports is given in the Naktong-RSE
 specification, and what is seen at the ports and registers in the Naktong-RSE interface.
 
-The block is not signed off yet. Figures in these notes name the run they come from. Run 05
-(commit da6f831) is the first run that built every view, and its views are the ones described
-here until the release run replaces them.
+Figures in these notes name the run they come from. The views described here are those of run 16
+(commit 9147ab6), the release run of 1.1. Release 1.1 keeps 1.0's RTL, outline, macros and pins
+and rebuilds the clock tree, which moves the block's clock latency (see `Insertion delay`_).
 
 Placement in the chip
 ---------------------
@@ -165,19 +165,20 @@ at these heights or with more crossings, gives the block's own drop or less.
    :widths: 20 20 20 40
 
    * - Rail
-     - Drop (run 05)
+     - Drop (run 16)
      - Limit
      - Share of the limit used
    * - ``VDD``
-     - 0.29%
+     - 0.15% (1.78 mV)
      - 3%
-     - about 10%
+     - about 5%
    * - ``VSS``
-     - 0.37% (4.48 mV)
+     - 0.12% (1.50 mV)
      - 3%
-     - about 12%
+     - about 4%
 
-The block drew 56.0 mW on the workload run, 25.6 mW of it in the clock tree (run 05). The analysis
+The block drew 39.9 mW on the workload run, 10.2 mW of it in the clock tree (run 16; 52.8 and
+22.9 mW with 1.0's tree on run 12). The analysis
 sees each SRAM through its supply pins in the abstract, so the drop inside the macros is not in
 these figures, and for the SRAMs they are an estimate.
 
@@ -218,44 +219,99 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The clock tree check measured these arrivals of ``clk`` at the block's 8,478 registers, with
-extracted parasitics, each register's arrival taken midway between early and late (run 05).
+extracted parasitics, each register's arrival taken midway between early and late. Release 1.0's
+figures (run 12) are given beside 1.1's (run 16).
 
 .. list-table::
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - Corner
-     - Mean
-     - Earliest
-     - Latest
-     - Skew
+     - Mean, 1.0 / 1.1
+     - Earliest, 1.0 / 1.1
+     - Latest, 1.0 / 1.1
+     - Skew, 1.0 / 1.1
    * - slow
-     - 2.933 ns
-     - 2.563 ns
-     - 3.625 ns
-     - 1.061 ns
+     - 3.010 / 2.097 ns
+     - 2.698 / 1.910 ns
+     - 3.516 / 2.262 ns
+     - 0.818 / 0.352 ns
+   * - typical
+     - 1.926 / 1.349 ns
+     - 1.747 / 1.220 ns
+     - 2.261 / 1.471 ns
+     - 0.514 / 0.251 ns
    * - fast
-     - 1.287 ns
-     - 1.133 ns
-     - 1.644 ns
-     - 0.511 ns
+     - 1.325 / 0.928 ns
+     - 1.208 / 0.834 ns
+     - 1.561 / 1.023 ns
+     - 0.353 / 0.188 ns
 
-The skew of ``cfg_clk`` was 0.032 ns (run 05). Its insertion delay, and that of ``clk`` as the
+The skew of ``cfg_clk`` is 0.133 ns at slow (run 16). Its insertion delay, and that of ``clk`` as the
 timing models give it, are in the clock pin table under `Port timing`_.
 
 The port budgets count from the mean arrival. A chip that times its own registers against these
 budgets must deliver ``clk`` to them about that much later than to the block's ``clk`` pin, that is
-about 2.9 ns at the slow corner and 1.3 ns at the fast one (run 05). The memory controller's
-registers in the notch are the ones this matters for, since their budgets are the tightest.
+about 2.1 ns at the slow corner and 0.93 ns at the fast one from release 1.1 on.
+
+Clock latency from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip top balanced on the 1.0 views must be rebalanced for 1.1. The block's registers now clock
+0.91 ns earlier at the slow corner and 0.40 ns earlier at the fast one, relative to its ``clk`` pin,
+so the memory controller's and the capture block's registers must take their clock that much
+earlier, or the block's pin that much later. The port budgets themselves are unchanged. Read from
+the timing models of run 12 and run 16, the figures at the pins move as follows (slow / fast, in ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - 1.0
+     - 1.1
+   * - ``clk`` insertion delay, latest sink
+     - 3.216 / 1.479
+     - 2.225 / 1.018
+   * - ``tile_ready``, clock to output, fastest pin
+     - 3.342 / 1.461
+     - 2.751 / 1.168
+   * - ``rec_out_valid``, ``rec_out_data``, clock to output, fastest / slowest pin, slow
+     - 3.054 / 3.543
+     - 2.594 / 3.159
+   * - ``rec_out_valid``, ``rec_out_data``, clock to output, fastest / slowest pin, fast
+     - 1.381 / 1.562
+     - 1.169 / 1.378
+   * - ``pix_*`` input hold
+     - 1.807 / 0.859
+     - 1.195 / 0.531
+   * - ``tile_*`` input hold
+     - 1.758 / 0.848
+     - 1.224 / 0.582
+   * - ``rec_in_*`` input hold
+     - 1.857 / 0.871
+     - 0.800 / 0.409
+   * - ``rec_out_ready`` input setup
+     - 0.992 / 0.230
+     - 2.121 / 0.693
+
+Clock to output at the record and tile outputs comes about 0.4 to 0.6 ns sooner at slow and 0.2 to
+0.3 ns sooner at fast, which the memory controller's hold must absorb if its clock is left as it
+was. Input holds at the pins fall by 0.5 to 1.1 ns at slow and 0.3 to 0.5 ns at fast, so the chip's
+input paths need less delay.
+``rec_out_ready`` drives the record output stage's load enables through a tree of about 160 loads,
+and its setup at the pin grows by 1.1 ns at slow, since the capturing registers now see their clock
+0.9 ns sooner. Its 2.9 ns budget still holds (8.333 - 2.097 - 2.9 = 3.336 ns against 2.121 ns).
 
 SRAM clock branch
 ~~~~~~~~~~~~~~~~~
 
-``clk`` drives the register tree and a separate early branch to the clock pins of the five SRAMs.
-The plan puts that branch about 1.0 ns ahead of the registers' mean arrival at the slow corner,
-because the banks' clock-to-output is long and their input holds are large. In run 05 the lead
-came out at 0.707 to 0.765 ns at the slow corner and 0.382 to 0.404 ns at the fast one, and setup
-and hold at the SRAMs passed. The branch is internal and changes nothing at the ports.
+``clk`` drives the register tree and a separate early branch, taken off the trunk's last buffer,
+to the clock pins of the five SRAMs. The plan puts that branch about 1.0 ns ahead of the registers'
+mean arrival at the slow corner, because the banks' clock-to-output is long and their input holds
+are large. In run 16 the lead came out at 0.830 to 1.000 ns at the slow corner and 0.362 to 0.418
+ns at the fast one, and setup and hold at the SRAMs passed. The branch is internal and changes
+nothing at the ports.
 
 Port timing
 -----------
@@ -332,11 +388,11 @@ Figures of the timing models
 
 The tables between the two markers below are written by ``make port-timing`` from the Liberty
 models and the functional constraints in the views folder, and are replaced whenever it runs.
-The figures now there come from run 12 (commit c52dc48), the run that signed the block off.
+The figures now there come from run 16 (commit 9147ab6), the release run of 1.1.
 
 .. port-timing: begin
 
-The figures below are read from the Liberty models of run 12, commit c52dc48, at the corners slow
+The figures below are read from the Liberty models of run 16, commit 9147ab6, at the corners slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each cell gives the slow / typical
 / fast figures in ns. Setup and hold are the worst pin of the row, and clock to output is read at
 the load that the block's constraints put on the pin (10 fF). The budgets are the maximum port
@@ -355,37 +411,37 @@ ns. A figure that the model does not give is marked --.
    * - ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data[15:0]``
      - ``clk``
      - 4.2
-     - -1.260 / -0.872 / -0.665
-     - 1.807 / 1.192 / 0.859
+     - -0.739 / -0.511 / -0.381
+     - 1.195 / 0.775 / 0.531
    * - ``tile_valid``, ``tile_data[63:0]``
      - ``clk``
      - 2.9
-     - -1.327 / -0.894 / -0.668
-     - 1.758 / 1.166 / 0.848
+     - -0.279 / -0.246 / -0.218
+     - 1.224 / 0.807 / 0.582
    * - ``rec_in_valid``, ``rec_in_data[79:0]``
      - ``clk``
      - 2.9
-     - -1.494 / -0.998 / -0.739
-     - 1.857 / 1.216 / 0.871
+     - -0.362 / -0.293 / -0.246
+     - 0.800 / 0.561 / 0.409
    * - ``rec_out_ready``
      - ``clk``
      - 2.9
-     - 0.992 / 0.509 / 0.230
-     - 1.743 / 1.166 / 0.864
+     - 2.121 / 1.199 / 0.693
+     - 0.948 / 0.670 / 0.511
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 0.259 / 0.132 / 0.065
-     - 0.039 / 0.044 / 0.033
+     - 0.422 / 0.243 / 0.142
+     - 0.258 / 0.158 / 0.114
    * - ``rst_n``
      - ``clk``
      - none, asynchronous
-     - -2.204 / -1.439 / -1.024
+     - -1.611 / -1.042 / -0.719
      - -- / -- / --
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - none, asynchronous
-     - -0.412 / -0.277 / -0.206
+     - -0.239 / -0.156 / -0.109
      - -- / -- / --
    * - ``scan_en``, ``test_mode``
      -
@@ -395,13 +451,13 @@ ns. A figure that the model does not give is marked --.
    * - ``scan_in[7:0]``
      - ``clk``
      - 4.1665
-     - -0.897 / -0.631 / -0.486
-     - 1.606 / 1.082 / 0.796
+     - -0.818 / -0.552 / -0.395
+     - 1.438 / 0.955 / 0.677
    * - ``scan_in[8]``
      - ``cfg_clk``
      - 16.6665
-     - -0.137 / -0.111 / -0.097
-     - 0.283 / 0.203 / 0.156
+     - -0.137 / -0.098 / -0.080
+     - 0.264 / 0.175 / 0.131
 
 .. list-table::
    :header-rows: 1
@@ -415,33 +471,33 @@ ns. A figure that the model does not give is marked --.
    * - ``tile_ready``
      - ``clk``
      - 3.3
-     - 3.342 / 2.116 / 1.461
-     - 3.433 / 2.177 / 1.495
+     - 2.751 / 1.729 / 1.168
+     - 2.841 / 1.789 / 1.203
    * - ``rec_in_ready``
      - ``clk``
      - 3.3
-     - 3.188 / 2.051 / 1.437
-     - 3.242 / 2.085 / 1.458
+     - 2.747 / 1.778 / 1.231
+     - 2.793 / 1.806 / 1.250
    * - ``rec_out_valid``, ``rec_out_data[79:0]``
      - ``clk``
      - 3.3
-     - 3.054 / 1.981 / 1.381
-     - 3.543 / 2.262 / 1.562
+     - 2.594 / 1.678 / 1.169
+     - 3.159 / 2.022 / 1.378
    * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 1.210 / 0.776 / 0.527
-     - 1.751 / 1.110 / 0.750
+     - 1.094 / 0.685 / 0.460
+     - 1.439 / 0.890 / 0.584
    * - ``scan_out[7:0]``
      - ``clk``
      - 4.1665
-     - 3.116 / 2.019 / 1.403
-     - 4.196 / 2.628 / 1.763
+     - 2.735 / 1.718 / 1.154
+     - 3.633 / 2.233 / 1.446
    * - ``scan_out[8]``
      - ``cfg_clk``
      - 16.6665
-     - 1.616 / 1.004 / 0.667
-     - 1.660 / 1.034 / 0.682
+     - 1.465 / 0.902 / 0.594
+     - 1.504 / 0.926 / 0.605
 
 .. list-table::
    :header-rows: 1
@@ -452,23 +508,23 @@ ns. A figure that the model does not give is marked --.
      - Insertion delay, earliest sink (slow / typical / fast)
      - Insertion delay, latest sink (slow / typical / fast)
    * - ``clk``
-     - 210.9 / 199.2 / 188.7
-     - 1.577 / 0.983 / 0.665
-     - 3.216 / 2.123 / 1.479
+     - 25.0 / 25.5 / 26.4
+     - 1.025 / 0.673 / 0.480
+     - 2.225 / 1.450 / 1.018
    * - ``cfg_clk``
-     - 58.5 / 58.5 / 59.2
-     - 0.658 / 0.424 / 0.288
-     - 0.846 / 0.553 / 0.381
+     - 39.6 / 38.6 / 37.8
+     - 0.559 / 0.355 / 0.240
+     - 0.712 / 0.448 / 0.305
 
 .. port-timing: end
 
 The models count from the block's clock pin, with the block's own clock tree inside every arc,
 while the budgets count from the mean arrival at the registers. With ``T`` the period and ``L``
-the mean arrival (for ``clk`` in run 12, 3.011 ns at slow and 1.327 ns at fast), an input keeps its
+the mean arrival (for ``clk`` in run 16, 2.097 ns at slow and 0.928 ns at fast), an input keeps its
 budget ``B`` when its setup is at most ``T - L - B`` and its hold at most ``L``. An output keeps its
 budget when its clock to output is at most ``T + L - B``. For example, the pixel inputs at the slow
-corner must meet a setup of at most 8.333 - 3.011 - 4.2 = 1.122 ns, and the model gives a negative
-setup there, since the block's own tree delays the capturing clock by about 3 ns.
+corner must meet a setup of at most 8.333 - 2.097 - 4.2 = 2.036 ns, and the model gives a negative
+setup there, since the block's own tree delays the capturing clock by about 2 ns.
 
 OpenSTA writes the models with the constraints' port delays, loads and derates set aside, and the
 setup and hold figures contain no clock uncertainty. The chip's own timing run adds both. The models
@@ -683,7 +739,7 @@ nominal, and writes the corner's SPEF with its capacitance unit scaled as in the
 is left as extracted. These are the factors of sign-off's own parasitics. The kit characterizes its
 SRAMs' fast corner at -55 C only, so that view is used beside the cells at -40 C. The block is
 closed at the slow and fast corners, and the typical views serve typical timing only. The models
-carry no power data, so the chip's power budget takes the 56.0 mW of run 05 given under `IR drop`_.
+carry no power data, so the chip's power budget takes the 39.9 mW of run 16 given under `IR drop`_.
 
 Each model is a cell ``rse`` in a library named after its corner (``rse_slow`` and so on). The
 SDC's driving cells and the clock source latency are left out of the models, so every arc starts at
@@ -697,10 +753,6 @@ The abstract's pins are the signal pins of the pin table and the TopMetal1 strap
 State of closure
 ----------------
 
-The budgets and limits in these notes are what the block is closed to. Run 05 built every view and
-ran the whole sign-off, with the verdict SIGNOFF OPEN. Setup held in both modes at every corner.
-Hold missed by up to 22 ps at 4 endpoints at the fast corner, inside the loader near the tile pins.
-The port registers' skew missed its limit at the slow corner (0.586 ns against 0.5 ns), the clock
-pins' slew at the typical corner, and slew and capacitance at a few long nets. The README gives the
-current state, including which targets are met and whether the block is signed off, and the
-release run will replace the run 05 views and the figures above.
+The budgets and limits in these notes are what the block is closed to. Run 16 built every view
+from an empty build folder and ran the whole sign-off, and the README gives its verdict, which
+targets are met and what is open.

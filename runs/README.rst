@@ -155,3 +155,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
      - 1.19 (sign-off's cell area)
      - ``15_tree_signoff_pass.rst``
+   * - 16
+     - GDS, views and a whole sign-off run from an empty build folder: SIGNOFF PASS, every script passing, release 1.1
+     - +0.466 (sign-off)
+     - 0.00
+     - +0.182 slow, +0.075 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean, LVS clean
+     - 1.19 (sign-off's cell area)
+     - ``16_release_1_1.rst``
