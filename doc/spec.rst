@@ -409,7 +409,7 @@ once routed. The tree stage aims at 0.9 ns on placement estimates, which sign-of
 0.07 ns (run 14). Buffers at the root, between the trunk and the register tree, delay every
 register when the branch is late, and ``sg13g2_buf_2`` at an SRAM delay a branch that is early.
 The banks' clock-to-output is 6.6 ns at the slow corner and their input holds are 0.85 to 1.0 ns,
-so this lead serves both. At the fast corner it shrinks to about 0.4 to 0.5 ns, so hold buffers
+so this lead serves both. At the fast corner it shrinks to about 0.35 to 0.45 ns, so hold buffers
 are budgeted on every bank input.
 
 ``cfg_clk`` has its own tree from the same builder, with its root near the port in the
