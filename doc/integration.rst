@@ -693,7 +693,7 @@ not changed since its last run is skipped. These are release 1.3's views.
      - ``make views``
      - ``build/rse/views/rse.lef``
      - OpenROAD's abstract writer covers every occupied layer, and the obstructions are then cut
-       back from the notch.
+       back from the notch. Each signal pin then gets its antenna figures from the routed block.
    * - Timing models (Liberty)
      - ``make views``
      - ``rse_slow.lib``, ``rse_typical.lib`` and ``rse_fast.lib`` in ``build/rse/views``
@@ -761,6 +761,36 @@ the models therefore checks the actual margins at the ports rather than the budg
 
 The abstract's pins are the signal pins of the pin table and the TopMetal1 straps as ``VDD`` and
 ``VSS``. Its obstructions are described under `Blockages and the abstract`_.
+
+OpenROAD's abstract writer gives the pins no antenna figures, so a chip router would check the nets
+that cross the block's edge without the block's side of them. ``flow/abstract_antenna.py`` adds
+them from the final database, in the form that the kit's SRAM abstracts use, on the pin's own layer
+(Metal2 or Metal3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Figure
+     - Pins
+     - Value
+   * - ``ANTENNAGATEAREA``
+     - 224 inputs
+     - 0.1092 to 1.4508 um2 (``cfg_clk``), every cell input on the port's net
+   * - ``ANTENNADIFFAREA``
+     - 224 inputs
+     - 2.0154 um2, the port diode (``sg13g2_antennanp``) that every input carries
+   * - ``ANTENNADIFFAREA``
+     - 126 outputs
+     - 0.7086 or 1.4136 um2, the port buffer's output
+   * - ``ANTENNAPARTIALMETALAREA``
+     - all 350
+     - the block's own wire on the pin's layer, at most 45.22 um2 (``tile_valid``)
+
+The wire area counts each routed segment as its length plus one width, times the layer's width,
+and leaves out vias and the router's small patches. Every input's diode protects the chip's wire
+up to the pin. The figures came into the views after release 1.3's layout was signed off, and the
+layout, models, parasitics, netlists and constraints are unchanged by them.
 
 Release 1.2
 -----------

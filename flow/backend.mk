@@ -31,6 +31,7 @@ final: fill
 gds: final
 	@$(call run_stage,gds,flow/stream_gds.py $(BUILD)/final.def,$(BUILD)/final.gds,klayout -zz -rd design=rse -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.gds -r flow/stream_gds.py)
 
-# The Liberty views are written one corner a session.
+# The Liberty views are written one corner a session, and the abstract then gets its pins' antenna
+# figures.
 views: final
-	@$(call run_stage,views,$(call stage_inputs,views,flow/extract.tcl $(BUILD)/final.odb),$(BUILD)/views/rse.lef,for view in slow typical fast abstract shift; do VIEW=$$view $(BACKEND_OPENROAD) flow/views.tcl; done)
+	@$(call run_stage,views,$(call stage_inputs,views,flow/extract.tcl flow/abstract_antenna.py $(BUILD)/final.odb),$(BUILD)/views/rse.lef,{ for view in slow typical fast abstract shift; do VIEW=$$view $(BACKEND_OPENROAD) flow/views.tcl || exit 1; done; $(BACKEND_OPENROAD) -python flow/abstract_antenna.py; })

@@ -193,7 +193,7 @@ The IR check feeds each supply where an assumed chip grid on TopMetal2 crosses t
 | `model/` | bit-exact reference model, vector generator, model checks |
 | `tests/cases/` | generated vectors |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the tie sharing of synthesis |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the tie sharing of synthesis and the abstract's antenna figures |
 | `scripts/` | the project's own checks (floorplan, stage balance, fanout, tie cells, clock tree, scan shift, four-state), the clock report and picture, the area and power split, and the IR feed points and their check |
 | `signoff/` | the sign-off configuration (`rse.toml`), the locked limits and the pending list |
 | `eco/` | comparisons of DEF, GDS and views between two builds, kept for the next ECO |
