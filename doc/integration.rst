@@ -9,11 +9,12 @@ come from the frame-store memory controller, which sits in the notch of the L an
 on the notch's two inner edges. The function behind the ports is given in the Naktong-RSE
 specification, and what is seen at the ports and registers in the Naktong-RSE interface.
 
-Figures in these notes name the run they come from. The current release is 1.3 (run 26,
-commit 9a5f744), a new layout of release 1.2's function with less area and power (see
+Figures in these notes name the run they come from. The current release is 1.3 (run 27,
+commit 4e72ec5, whose layout was first released as run 26 at commit 9a5f744), a new layout of release 1.2's function with less area and power (see
 `Release 1.3`_). Its outline is smaller, so its pins, supply straps, feed points and clock
 latency all move, and a chip top built on 1.2's views must take the changes listed there. The port
-timing below is that of 1.3's views (run 25). Release 1.2 (run 20) was a metal-only ECO of
+timing below is that of 1.3's views (run 25). Since commit 4e72ec5 the abstract's pins also carry
+antenna figures (see `Hand-off views`_). Release 1.2 (run 20) was a metal-only ECO of
 release 1.1 that gave 40 loader flip-flops the core reset (see `Release 1.2`_), and release 1.1
 kept 1.0's RTL, outline, macros and pins and rebuilt the clock tree (see `Insertion delay`_).
 
@@ -992,7 +993,8 @@ State of closure
 ----------------
 
 The budgets and limits in these notes are what the block is closed to. Run 25 built release 1.3's
-views and ran sign-off and every project script to SIGNOFF PASS; the release run, run 26 (commit
-9a5f744), built them again from an empty build folder with the release bars to SIGNOFF PASS with
-every script passing, and the README gives its verdict,
-which targets are met and what is open. Release 1.2's views build from commit 8f6adf6.
+views and ran sign-off and every project script to SIGNOFF PASS. The release run, run 27 (commit
+4e72ec5), built them again from an empty build folder with the release bars to SIGNOFF PASS with
+every script passing, with the same layout as run 26 (commit 9a5f744) and the abstract's antenna
+figures added. The README gives its verdict, which targets are met and what is open. Release 1.2's
+views build from commit 8f6adf6.

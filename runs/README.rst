@@ -254,3 +254,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna, KLayout deck clean (extra rules left out at a release), LVS clean
      - 1.10 (sign-off's cell area)
      - ``26_release_1_3.rst``
+   * - 27
+     - Release 1.3 with antenna figures in the abstract, from an empty build folder with ``--release``: SIGNOFF PASS, record matched, every script passing, final DEF equal to run 26's
+     - +0.503 (sign-off)
+     - 0.00
+     - +0.158 slow, +0.063 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean (extra rules left out at a release), LVS clean; one net at 201.1 under a stricter antenna reading
+     - 1.10 (sign-off's cell area)
+     - ``27_release_1_3_views.rst``

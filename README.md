@@ -12,16 +12,24 @@ the frame-store memory controller.
 
 ## Release 1.3
 
-Release 1.3 is **signed off**. Run 26 (commit 9a5f744) ran `make signoff THREADS=8
+Release 1.3 is **signed off**. Run 27 (commit 4e72ec5) ran `make signoff THREADS=8
 SIGNOFF_ARGS=--release` from a clean checkout and an empty build folder, in one pass: it built the
 block to GDS and views, ran `signoff run signoff/rse.toml` with the release bars, every check in
 modes `func` and `shift` at the slow, typical and fast corners, and then the project's own scripts.
 The verdict was **SIGNOFF PASS** (30 checks passed, the record compared with run 25's figures in
 `runs/signoff.csv`; frozen, rebuilt, levels and faults not applicable), with an empty
 `signoff/pending`, and every script passed (`signoff: the configuration and every script passed`).
-The figures below come from the record run 25, whose final DEF run 26 reproduced byte for byte. The
-release bars leave out the kit's extra DRC rules on a block of this size; run 25 ran them and passed.
-The commits after 9a5f744 add only run 26's record and documents.
+The figures below come from the record run 25, whose final DEF runs 26 and 27 reproduced byte for
+byte. The release bars leave out the kit's extra DRC rules on a block of this size; run 25 ran them
+and passed.
+
+Commit 4e72ec5 differs from the first release commit of 1.3, 9a5f744 (run 26), only in the hand-off
+abstract: each signal pin of `rse.lef` now carries its antenna figures (gate area, port diode or
+driver diffusion, and the block's own wire on the pin's layer), so that the chip router checks the
+nets across the block's edge with the block's side of them (`doc/integration.rst`, "Hand-off
+views"), and the views stage stops when any of its sessions fails. The layout, models,
+parasitics and netlists are the same. The commits after 4e72ec5 add
+only run 27's record and documents.
 
 Release 1.3 is a new layout of release 1.2's function with less area and power. What changed:
 
@@ -65,7 +73,7 @@ The figures of 1.2 are run 20's, split by kind and unit in `runs/21_release_1_2_
 split is in `runs/25_record_1_3.rst`. The way there is in runs 22 to 25 (`runs/README.rst`).
 
 Releases: 1.0 is commit ddc16e9 (signed off on run 12), 1.1 is commit 9147ab6 with its records up
-to 0d762cb (run 16), 1.2 is commit 8f6adf6 (run 20), and 1.3 is commit 9a5f744 (run 26). Each builds from its own commit; 1.2's checkout builds 1.1's database and applies its ECO to it.
+to 0d762cb (run 16), 1.2 is commit 8f6adf6 (run 20), and 1.3 is commit 4e72ec5 (run 27; its layout was first released at 9a5f744, run 26). Each builds from its own commit; 1.2's checkout builds 1.1's database and applies its ECO to it.
 
 ## Targets and results
 
@@ -106,8 +114,13 @@ no target of 1.1, 1.2 or 1.3 is open.
 What the sign-off runs do not prove, and what was noticed and left as it is:
 
 - The mutant draw leaves one survivor in control logic (19 of 20 caught): mutant 105 removes the
-  reset of `u_warp_stack.u_loader.column`, which the locked bench cannot see at the ports. The
-  locked bench gets no test for it.
+  reset of `u_warp_stack.u_loader.column`. No bench can see it at the ports, since the first beat
+  after a reset is always a header and every header clears `column` (the specification's
+  "Mutants"). The locked bench gets no test for it.
+- A stricter reading of the kit's antenna deck, which counts a diode only on the layers already
+  joined, marks one net of run 26's GDS at a cumulative ratio of 201.1 against 200
+  (`u_warp_stack.u_loader.boundary_data[54]` at Metal2, `runs/27_release_1_3_views.rst`).
+  Sign-off's antenna check and the kit's own deck pass it, and it is left as routed.
 - The sample gate of the window loader (`u_loader.u_sample_gate`, 156 flip-flops) is open in
   almost every cycle of the workload and saves only the flip-flops' feedback gates. `k2_copy`
   (80 flip-flops) reloads in every cycle and stays ungated.
