@@ -8,6 +8,8 @@ THREADS ?= 8
 BUILD := build/rse
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 SIGNOFF_CONFIG := signoff/rse.toml
+GRADE_CONFIG := signoff/rse_140.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(GRADE_CONFIG)
 
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
@@ -35,7 +37,16 @@ endef
 .PHONY: synth floorplan scan pdn global_place place
 .PHONY: ci-flow ci-early ci-function ci-floorplan check-balance check-fanout check-xprop check-scan clean
 .PHONY: check-placed-balance check-routed-floorplan check-routed-balance check-routed-fanout check-clocks clock-report clock-picture
-.PHONY: signoff
+.PHONY: signoff grade-design
+
+# Design file of the 140 MHz grade, generated from design.json, so that its file list, bench and
+# resets are the same and only the core clock differs
+GRADE_PERIOD := 7.143
+GRADE_DESIGN := build/grade/design_140.json
+
+grade-design:
+	@mkdir -p $(dir $(GRADE_DESIGN))
+	python3 scripts/grade_design.py --period $(GRADE_PERIOD) --out $(GRADE_DESIGN) design.json
 
 synth:
 	@$(call run_stage,synth,flow/synth.tcl flow/share_ties.py flow/common.tcl $(SDC) $(RTL),$(BUILD)/synth.v,THREADS=$(THREADS) yosys -c flow/synth.tcl)
@@ -62,16 +73,18 @@ place: scan_stitch
 SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := check-balance check-placed-balance check-xprop check-scan check-routed-floorplan check-routed-balance check-routed-fanout check-routed-ties check-clocks check-power-sources
 
-signoff:
+signoff: grade-design
 	@$(MAKE) --no-print-directory gds views THREADS=$(THREADS)
 	@failed=""; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/rse $(SIGNOFF_ARGS) > build/signoff/rse.log 2>&1 & run=$$!; \
+	signoff run $(GRADE_CONFIG) --out build/signoff/rse_140 $(SIGNOFF_ARGS) > build/signoff/rse_140.log 2>&1 & grade=$$!; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
 	done; \
 	wait $$run || failed="$$failed signoff:rse"; \
-	cat build/signoff/rse.log; \
+	wait $$grade || failed="$$failed signoff:rse_140"; \
+	cat build/signoff/rse.log build/signoff/rse_140.log; \
 	if [[ -n "$$failed" ]]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: the configuration and every script passed"
 
@@ -138,11 +151,12 @@ ci-flow: global_place
 	fi
 	@echo "ci-flow: pass"
 
-ci-early: global_place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/ci-early
+ci-early: global_place grade-design
+	signoff run $(GRADE_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/ci-early
 
-ci-function:
+ci-function: grade-design
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/ci-function-140
 
 ci-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -209,12 +223,11 @@ check-clocks: views
 
 power-sources: DB ?= $(BUILD)/pdn.odb
 power-sources: pdn
-	DB=$(DB) CONFIG=$(SIGNOFF_CONFIG) $(OPENROAD) scripts/power_sources.tcl
+	DB=$(DB) CONFIG=signoff/rse.block.toml $(OPENROAD) scripts/power_sources.tcl
 
 check-power-sources: DB ?= $(BUILD)/final.odb
-check-power-sources: CONFIG ?= $(SIGNOFF_CONFIG)
 check-power-sources:
-	DB=$(DB) CONFIG=$(CONFIG) $(OPENROAD) scripts/check_power_sources.tcl
+	for config in $(SIGNOFF_CONFIGS); do DB=$(DB) CONFIG=$$config $(OPENROAD) scripts/check_power_sources.tcl; done
 
 # Cells, wire, gates, stage delays and power of the routed tree, after a sign-off run
 clock-report: views

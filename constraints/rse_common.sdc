@@ -17,8 +17,9 @@ set_timing_derate -late 1.05 -net_delay
 # Register port crossings
 # The request, acknowledge and interrupt levels cross into two-flop synchronizers, and the
 # four-phase handshake holds each bundle stable for at least two cycles of the side that reads it.
-# We bound every path between the clocks to one core period, so a bundle always settles before
-# the request or acknowledge that it travels with is seen.
+# We bound every path between the clocks to 8.333 ns, one core period at 120 MHz, so a bundle
+# always settles before the request or acknowledge that it travels with is seen. The bound stays
+# at 8.333 ns for the 140 MHz grade, since the handshake, not the period, sets it.
 set crossing_bound 8.333
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks cfg_clk]
@@ -28,8 +29,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # Resets
 # Both resets are asserted asynchronously and released through their own synchronizer, or with
-# test_mode straight from the pin. We bound the pin to every reset pin to one core period, which
-# keeps the reset trees short.
+# test_mode straight from the pin. We bound the pin to every reset pin to 8.333 ns at either grade,
+# which keeps the reset trees short.
 set reset_bound 8.333
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n cfg_rst_n}]
 # Removal from the pins is not checked, because the release is timed at the synchronizer.

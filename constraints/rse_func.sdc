@@ -1,6 +1,13 @@
-# Functional mode: core at 120 MHz, register port at 30 MHz
+# Functional mode: core at 120 MHz (or the 140 MHz grade), register port at 30 MHz
 
-create_clock -name clk -period 8.333 [get_ports clk]
+# Core period
+# The specification's 8.333 ns unless CORE_PERIOD gives the grade's, 7.143 ns. The flow and the
+# grade's sign-off configuration set it. Port budgets are in nanoseconds and stay as they are.
+set core_period 8.333
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name cfg_clk -period 33.333 [get_ports cfg_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

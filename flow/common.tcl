@@ -4,6 +4,12 @@ set build_dir build/rse
 set sdc_func constraints/rse_func.sdc
 set sdc_shift constraints/rse_shift.sdc
 
+# Core period
+# The block is built and closed at the 140 MHz grade, and signed off at both 120 and 140 MHz. The
+# functional constraints read the period from CORE_PERIOD.
+set core_period 7.143
+set ::env(CORE_PERIOD) $core_period
+
 # Kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -583,9 +583,10 @@ proc sram_lead {inst corner} {
 # of this estimate (run 14: 1.13 to 1.27 ns here, 1.20 to 1.27 ns at sign-off), while the flow's
 # own extraction after routing read it 0.5 ns shorter. Each root buffer costs every register about
 # 0.1 ns. On 1.3's smaller die the routed lead came out 0.04 to 0.09 ns under the estimate (run 23:
-# 0.817 to 0.955 ns here, 0.777 to 0.864 ns extracted, against the 0.8 ns bound), so the estimate
-# aims at 1.0 ns, with 0.9 ns at the least.
-set lead_target 1.0e-9
+# 0.817 to 0.955 ns here, 0.777 to 0.864 ns extracted, against the 0.8 ns bound). At 140 MHz the
+# bank read into W3 needs about 1.0 ns of lead (the specification's "SRAM clock lead"), so the
+# estimate aims at 1.15 ns, with 1.05 ns at the least.
+set lead_target 1.15e-9
 set lead_tolerance 0.1e-9
 for {set round 0} {$round < 20} {incr round} {
   set shortest [tcl::mathfunc::min {*}[lmap inst [dict keys $sram_pins] {sram_lead $inst slow}]]

@@ -64,15 +64,16 @@ optimize_mirroring
 # Warp-and-stack ranks
 # Placement's wires lengthen the ranks unevenly: weak drivers on long nets, within their slew and
 # capacitance limits, added 2.8 ns to W1 but 1.5 ns to W3, a spread of 1.74 ns. The ranks' capture
-# registers get 0.8 ns of setup uncertainty over the constraints' 0.25 ns in this step only, and
-# the pipeline's cells are repaired to it, so that every rank ends within the stage balance's
-# 1.0 ns of the shortest (W3 has about 0.9 ns of slack here). Registers that an SRAM feeds are
+# registers get 0.4 ns of setup uncertainty over the constraints' 0.25 ns in this step only, the
+# register tree's skew bound, and the pipeline's cells are repaired to it at the 140 MHz period, so
+# that every rank has positive slack once the tree is built and ends within the stage balance's
+# 1.0 ns of the shortest. Registers that an SRAM feeds are
 # left out: at placement the bank read has no clock lead, cannot meet the margin and would stop
 # the repair. The other units' cells are held, while the buffers that placement's repair added,
 # which belong to no unit, stay free. The rest of the block waits for the repair after the tree,
 # which sees the real clock. The step follows legalization, which moved cells enough to cost W6
 # 0.15 ns, and the cells that it resizes or adds are legalized again after it.
-set rank_margin 0.8
+set rank_margin 0.4
 set block [ord::get_db_block]
 set nets {}
 foreach inst [$block getInsts] {

@@ -71,7 +71,8 @@ setundef -zero
 # Logic mapping
 # The warp-and-stack pipeline keeps the delay-oriented script, which maps with a delay bound and
 # then sizes gates on the path, so its ranks stay as balanced as before. The centroid and solve
-# units are mapped for area under a 5.5 ns delay target and only downsized, which keeps their
+# units are mapped for area under a delay target of 0.66 periods (5.5 ns at 120 MHz, 4.71 ns at
+# 140 MHz) and only downsized, which keeps their
 # critical cones fast. Plain area mapping turned the solve unit's coefficient carry chains into
 # rows of NOR3 and NAND2B gates, 1.6 ns short once placed. The register port and the reset
 # synchronizers are mapped for area. No script buffers, because high fanout nets are buffered at
@@ -93,9 +94,11 @@ foreach module [concat $top [lsort -unique $unit_modules]] {
 if {[llength $delay_modules] != 1 || [llength $bounded_modules] != 2} {
   error "expected the warp-and-stack, centroid and solve modules among the units: $unit_modules"
 }
-set abc_args [list -liberty $cell_lib {*}$dont_use_args -constr $constraints -D 8333]
+set period_ps [expr {round($core_period * 1000)}]
+set bounded_ps [expr {round(0.66 * $core_period * 1000)}]
+set abc_args [list -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $period_ps]
 abc -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c" {*}$abc_args {*}$delay_modules
-abc -script "+strash;dch;map -D 5500;topo;stime -c;dnsize -c" {*}$abc_args {*}$bounded_modules
+abc -script "+strash;dch;map -D $bounded_ps;topo;stime -c;dnsize -c" {*}$abc_args {*}$bounded_modules
 abc -script "+strash;&get -n;&fraig -x;&put;dc2;strash;&get -n;&dch -f;&nf -R 1000;&put;topo;stime -c;dnsize -c" \
   {*}$abc_args {*}$area_modules
 opt_clean -purge

@@ -11,12 +11,24 @@ proc fail {message} {
   exit 1
 }
 
-# Points in the configuration
+# Points in the configuration and the files it includes
 if {[catch {open $config} file]} {
   fail "cannot read $config"
 }
 set lines [split [read $file] \n]
 close $file
+foreach line $lines {
+  if {[regexp {^include = (.*)$} $line -> included]} {
+    foreach path [regexp -all -inline {"[^"]+"} $included] {
+      set path [string trim $path \"]
+      if {[catch {open $path} file]} {
+        fail "cannot read $path, included by $config"
+      }
+      lappend lines {*}[split [read $file] \n]
+      close $file
+    }
+  }
+}
 set points [dict create]
 set in_power 0
 set net_name ""
