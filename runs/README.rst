@@ -263,3 +263,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna, KLayout deck clean (extra rules left out at a release), LVS clean; one net at 201.1 under a stricter antenna reading
      - 1.10 (sign-off's cell area)
      - ``27_release_1_3_views.rst``
+   * - 28
+     - Release 1.3's routed and placed databases (run 26's build) timed at 140 MHz, nothing rebuilt
+     - -0.786 (routed, extracted)
+     - -146.7 (585 endpoints)
+     - not read
+     - not routed again
+     - not routed again
+     - 1.10 (1.3's)
+     - ``28_grade_measure_1_4.rst``
