@@ -71,8 +71,10 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Buffer removal and gate cloning stay off here: at 140 MHz a repair with them stopped the
+# incremental router with an edge usage of 65535 (GRT-0228, run 29).
 global_route -start_incremental
-repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 repair_shift_mode 0.05
 detailed_placement
 global_route -end_incremental

@@ -1,4 +1,4 @@
-# Clock tree figures of the routed block against the release 1.1 targets
+# Clock tree figures of the routed block against the release 1.1 targets and the 1.4 lead
 
 # Limits for clk, in ns
 # Mean register insertion delay at slow
@@ -9,8 +9,9 @@ set skew_limit 0.40
 set slew_limit 0.130
 # Latest register arrival less the arrival at the register tree's first split, at slow
 set below_split_limit 1.8
-# Lead of every SRAM clock pin on the registers' mean arrival at slow
-set sram_lead_range {0.8 1.2}
+# Lead of every SRAM clock pin on the registers' mean arrival at slow, derived for 140 MHz in the
+# specification's "SRAM clock lead"
+set sram_lead_range {1.0 1.3}
 
 source flow/common.tcl
 source flow/reports.tcl
