@@ -273,7 +273,14 @@ set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations at the round's start"
-if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $port_buffers == 0 &&
+
+# A round also runs while a slew or load lies within repair's 10% of its limit. Run 29's first
+# round rerouted a bank's read data net to 64.2 fF against the pin's 64 fF, which the next round's
+# count did not show and sign-off failed.
+set electrical_room [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
+puts [format "eco: worst slew or load %.1f%% inside its limit" [expr {100.0 * $electrical_room}]]
+if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $electrical_room >= 0.1 &&
+    $port_buffers == 0 &&
     $skew_buffers == 0} {
   puts "eco: round $round finds no violations, the routed block is kept"
   global_route -end_incremental

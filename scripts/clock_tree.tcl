@@ -9,9 +9,11 @@ set skew_limit 0.40
 set slew_limit 0.130
 # Latest register arrival less the arrival at the register tree's first split, at slow
 set below_split_limit 1.8
-# Lead of every SRAM clock pin on the registers' mean arrival at slow, derived for 140 MHz in the
-# specification's "SRAM clock lead"
-set sram_lead_range {1.0 1.3}
+# Lead of the SRAM clock pins on the registers' mean arrival at slow, derived for 140 MHz in the
+# specification's "SRAM clock lead": the banks' read into W3 needs 1.0 ns, while the star table's
+# read has room and keeps release 1.1's lower bound
+set sram_lead_range(bank) {1.0 1.3}
+set sram_lead_range(star) {0.8 1.3}
 
 source flow/common.tcl
 source flow/reports.tcl
@@ -267,23 +269,32 @@ if {$network_error} {
 }
 
 # SRAM lead
+set lead_pins(bank) [lsearch -all -inline -glob $pins {u_warp_stack.*}]
+set lead_pins(star) [lsearch -all -inline -glob $pins {u_centroid.*}]
+if {[llength $lead_pins(bank)] != 8 || [llength $lead_pins(star)] != 1} {
+  puts "clock tree: expected 8 bank and 1 star table clock pins"
+  exit 1
+}
 foreach corner {slow fast} {
-  if {[catch {
-    set register_mean [mean [register_times $corner]]
-    set leads [lmap pin $pins {expr {$register_mean - [pin_arrival $pin clk $corner]}}]
-    set lead_low [expr {[tcl::mathfunc::min {*}$leads] * 1e9}]
-    set lead_high [expr {[tcl::mathfunc::max {*}$leads] * 1e9}]
-  } message]} {
-    report_unread "SRAM lead $corner" $message
-    continue
-  }
-  set text [format "SRAM lead %s %.3f to %.3f ns over %d pins" $corner $lead_low $lead_high [llength $pins]]
-  if {$corner eq "slow"} {
-    lassign $sram_lead_range lead_min lead_max
-    report_figure $text [format "%.3f to %.3f ns" $lead_min $lead_max] \
-      [expr {$lead_low >= $lead_min && $lead_high <= $lead_max}]
-  } else {
-    puts "clock tree: $text, no limit"
+  foreach group {bank star} {
+    if {[catch {
+      set register_mean [mean [register_times $corner]]
+      set leads [lmap pin $lead_pins($group) {expr {$register_mean - [pin_arrival $pin clk $corner]}}]
+      set lead_low [expr {[tcl::mathfunc::min {*}$leads] * 1e9}]
+      set lead_high [expr {[tcl::mathfunc::max {*}$leads] * 1e9}]
+    } message]} {
+      report_unread "SRAM lead $group $corner" $message
+      continue
+    }
+    set text [format "SRAM lead %s %s %.3f to %.3f ns over %d pins" $group $corner $lead_low $lead_high \
+      [llength $lead_pins($group)]]
+    if {$corner eq "slow"} {
+      lassign $sram_lead_range($group) lead_min lead_max
+      report_figure $text [format "%.3f to %.3f ns" $lead_min $lead_max] \
+        [expr {$lead_low >= $lead_min && $lead_high <= $lead_max}]
+    } else {
+      puts "clock tree: $text, no limit"
+    }
   }
 }
 
