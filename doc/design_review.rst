@@ -362,3 +362,67 @@ and are not in this checkout.
      - No spare cells. A change that needs a gate is a base-layer ECO with every other cell in
        place, as release 1.2's fallback describes.
      - ``doc/integration.rst`` ("Release 1.3") and ``doc/spec.rst`` ("Physical design").
+
+Release 1.4
+-----------
+
+The plan for the 140 MHz speed grade of release 1.4 was reviewed once by reading, against the
+requirements, the landed 1.3 design, its run records, the kit's SRAM and flip-flop Liberty and the
+sign-off tool's documentation, with ``signoff validate`` and the lock check tried on a copy. Two
+serious and two moderate findings changed the plan. Checked and found sound: the die under the
+locked goal (about 88,000 um2 of synthesized cells to spare, so the cell-area target binds first),
+the power targets against each other (leakage is 0.015 mW, so 42.5 mW at 140 MHz is about 36.4 mW
+at 120 MHz), the bank read at about the lead less 0.55 ns, the ports at 140 MHz from 1.3's models,
+the crossing and reset bounds, and the 120 MHz configuration on a layout closed at 140 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Sign-off appends the design file's first clock period to every bench run, and
+       ``design.json`` gives ``clk`` 8.333 ns. The grade's configuration would run the workload at
+       8.333 ns against constraints at 7.143 ns: the power check fails on its 1% period rule, IR
+       is judged at the 120 MHz power, and no run shows the register port at 30 MHz against a
+       140 MHz core.
+     - serious
+     - ``signoff/rse_140.toml`` names ``build/grade/design_140.json``, which ``make
+       grade-design`` writes from ``design.json`` with only ``clk`` at 7.143 ns (period and
+       target), so every bench, gate-level and power run of the grade is at 7.143 ns.
+     - ``bench``, ``power`` and ``ir`` of ``rse_140`` in runs 29 and 30 and in the release run,
+       with ``power_mw`` from the 7.143 ns workload; ``make ci-function`` runs the grade's bench.
+   * - G2
+     - A register added to one rank splits it into two short ranks: W1 (4.521 ns at synthesis)
+       would leave a half of about 2.5 ns against W3 at 4.107 ns, a spread of 1.6 ns against the
+       1.0 ns limit. W1's worst path (``u_walker.current`` to ``w1_line_y``) is an accumulator loop
+       and cannot take a pipeline register at all.
+     - serious
+     - No rank is cut. Each half of the walker forms its own first line start, so a tile start
+       only selects the sum (no rank, no latency). A further cut would re-cut the whole pipeline
+       into one more rank, shown by ``make check-balance`` before layout. Run 29 met 140 MHz
+       without one.
+     - ``make check-balance`` and ``make check-placed-balance`` in CI, runs 29 and 30 and the
+       release run; the locked bench (latency 11 cycles at both periods).
+   * - G3
+     - A separate ``rse_140.limits.toml`` would pass the lock check with its limits as its own: a
+       bar relaxed in that copy, or a later change to the locked file, would go unseen.
+     - moderate
+     - ``signoff/rse_140.toml`` includes the locked ``signoff/rse.limits.toml`` unchanged, with
+       the shared ``signoff/rse.block.toml``, and binds the grade with a goal of ``period_ns`` at
+       most 7.143 ns. The 1.4 power and area targets are goals beside it.
+     - ``lock`` and ``goals`` of ``rse_140`` in runs 29 and 30 and in the release run.
+   * - G4
+     - The plan judged ranks against a common 6.0 ns of placed delay, but the balance script's
+       delay already carries the 5% derate and the scan flip-flop's setup at slow is 0.32 to 0.8 ns.
+       W5 (6.272 ns placed) looked 0.27 ns over while its slack at 140 MHz would be -1.12 ns. The
+       plan also gave the bank enables a negative setup; it is +0.31 to +0.85 ns.
+     - moderate
+     - Placement repairs the ranks at 7.143 ns to 0.4 ns of margin, the register tree's skew
+       bound, and each rank is judged by its slack. The specification's "SRAM clock lead" uses the
+       enables' setup of up to 0.85 ns.
+     - Each rank's placed slack in runs 29 and 30 (``make check-placed-balance``).

@@ -3,7 +3,7 @@ Naktong-RSE specification
 
 Naktong-RSE registers each frame of the survey camera against a list of reference stars and stacks
 the warped frame into a clipped running mean. It is one flat hard block, ``rse``, on IHP SG13G2.
-Four units share the 120 MHz core clock. The centroid unit measures up to 64 stars in the raw pixel
+Four units share the 120 MHz core clock, or 140 MHz in the speed grade. The centroid unit measures up to 64 stars in the raw pixel
 stream, the solve unit fits an affine transform to them, the warp unit resamples the frame store's
 source windows through the transform, and the clip-and-stack unit updates one accumulator record
 per output pixel. A register port in its own 30 MHz clock configures the block.
@@ -348,8 +348,8 @@ crosses into ``cfg_clk`` through a two-flop synchronizer.
      - Period
      - Use
    * - ``clk``
-     - 8.333 ns
-     - Core, set by the sensor's 120 Mpixel/s readout.
+     - 8.333 ns, or 7.143 ns in the 140 MHz grade
+     - Core, set by the sensor's 120 or 140 Mpixel/s readout.
    * - ``cfg_clk``
      - 33.333 ns
      - Register port, asynchronous to ``clk``.
@@ -488,13 +488,14 @@ gated and an ungated register see the same stages.
 
 The SRAM clock pins take a branch of their own off the trunk's last buffer, at the west side of
 the cluster, with a ``sg13g2_buf_16`` every 600 um or less and the last one just outside the
-macro's pin edge. The branch leads the registers' mean arrival by about 1.0 ns at the slow corner
-once routed. The tree stage aims at 1.0 ns on placement estimates, with 0.9 ns at the least.
+macro's pin edge. The branch leads the registers' mean arrival by about 1.1 ns at the slow corner
+once routed. The tree stage aims at 1.15 ns on placement estimates, with 1.05 ns at the least (see
+`SRAM clock lead`_ for the range that 140 MHz needs).
 Sign-off read the lead within 0.07 ns of the estimate in run 14, and 0.04 to 0.09 ns under it on
 release 1.3's smaller die (run 23). Buffers at the root, between the trunk and the register tree, delay every
 register when the branch is late, and ``sg13g2_buf_2`` at an SRAM delay a branch that is early.
 The banks' clock-to-output is 6.6 ns at the slow corner and their input holds are 0.85 to 1.0 ns,
-so this lead serves both. At the fast corner it shrinks to about 0.35 to 0.45 ns, so hold buffers
+so this lead serves both. At the fast corner it shrinks to about 0.45 to 0.5 ns, so hold buffers
 are budgeted on every bank input.
 
 The tree is balanced on placement estimates. From release 1.3 the ECO stage reads the routed
@@ -579,14 +580,93 @@ fails above 8 pins.
 Mapping and sizing. Synthesis maps each unit with its own ABC script. The warp-and-stack unit
 keeps the delay mapping and sizing of release 1.2, so that its ranks keep their balance
 (``make check-balance``, within 1.0 ns of the shortest rank at synthesis and placement, 1.2 ns
-after routing). The centroid and solve units map for delay against a 5.5 ns target with area
-recovery, since plain area mapping left the solve's coefficient carry chains 1.6 ns short at
+after routing). The centroid and solve units map for delay against a target of 0.66 periods (5.5 ns at
+120 MHz, 4.71 ns in the 140 MHz grade) with area recovery, since plain area mapping left the solve's coefficient carry chains 1.6 ns short at
 placement. The register file, the register port, the resets and the top's glue map for area. After
 the tree and its timing repair, ``repair_timing -recover_power`` downsizes cells with setup slack
 above 0.3 ns, leaving the warp-and-stack cells and the clock network alone.
 
 Spare cells. The block carries no spare cells: the requirements have every cell serve the
 function. A later change that needs a gate is a base-layer ECO, with every other cell in place.
+
+Speed grade of 140 MHz
+----------------------
+
+From release 1.4 the block also runs with a core clock of 140 MHz (7.143 ns), for the camera's
+140 Mpixel/s readout. It is one layout, built and closed at 7.143 ns and signed off at both
+periods: ``signoff/rse.toml`` holds it to the specification at 8.333 ns, and
+``signoff/rse_140.toml`` at the grade. Everything else stays as specified. Latencies, throughput and
+reset lengths are counted in cycles, the port budgets stay in nanoseconds because wires and logic
+outside the block set them, and the register port keeps 30 MHz and scan shift 25 MHz. The crossing
+and reset bounds of the constraints stay at 8.333 ns, since the handshake and the reset trees set
+them and not the core period.
+
+The functional constraints read the core period from ``CORE_PERIOD``, with 8.333 ns when it is
+not set. The flow sets 7.143 ns in ``flow/common.tcl``, and the grade's configuration sets it for
+sign-off's functional mode. Synthesis takes its delay bounds from the same period, so the centroid
+and solve units map against 0.66 periods (4.71 ns). The grade's configuration includes the locked
+limits unchanged and binds ``period_ns`` to 7.143 ns at most. Its design file,
+``build/grade/design_140.json``, is written by ``make grade-design`` from ``design.json`` with only
+the core clock changed, so every bench, gate-level and power run of the grade is at 7.143 ns.
+
+RTL for the grade
+~~~~~~~~~~~~~~~~~
+
+Run 28 timed release 1.3's routed block at 7.143 ns and found 585 failing endpoints, the worst at
+-0.786 ns. Most of the shortfall was in drivers sized for 8.333 ns, which the flow now sizes for
+the grade. Two cones changed in the RTL, and neither adds a rank or a cycle of latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Module
+     - Path that required it (run 28, routed, 7.143 ns)
+     - Change
+   * - ``rse_warp_walker``
+     - ``u_walker.current`` to ``w1_line_y``, -0.481 ns: the half select fans out to the start
+       position and row step multiplexers, and the 40-bit line start adder follows them.
+     - Each half forms its own first line start (``half_line_x`` and ``half_line_y``) from its
+       start position and its pending or active row step. A tile start selects the finished sum,
+       so the adder no longer follows the half select. The walker's next state is the same in
+       every cycle. W1 falls from 4.521 to 4.196 ns at synthesis.
+   * - ``rse_cfg_regs``
+     - A status register of the warp loader through the read multiplexer to ``xfer_rdata``,
+       -0.786 ns, the block's worst path.
+     - A register read samples the selected register in the cycle that performs it, and
+       ``xfer_rdata`` takes the sample one cycle later, when ``xfer_ack`` rises. The value read is
+       the one of the same edge as before, and writes are acknowledged as before.
+
+The solve and centroid cones were left to delay mapping at the period's bound and to the flow's
+repair. The solve still finishes within its 1,106 cycles.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead ``L`` is the registers' mean clock arrival less an SRAM clock pin's arrival, at the slow
+corner. The bank read into W3 launches at the bank's clock and is captured at a register's, so it
+gains the lead. With the banks' clock-to-output of 6.63 ns at the read data's load (6.96 ns with the
+5% derate), about 0.45 ns for the repeater and the column multiplexer with strong drivers, the
+scan flip-flop's setup of 0.39 ns and the 0.25 ns uncertainty, the read has
+
+  ``slack = L + 7.143 - 0.25 - 6.96 - 0.45 - 0.39 = L - 0.91 ns``
+
+so the lead must be at least 0.91 ns, and 1.0 ns with the registers' spread below their mean. The
+paths into the banks lose the lead. Their worst case is an enable from a register, with a setup of
+up to 0.85 ns at slow and about 1.5 ns of logic and wire after the register's clock-to-output of
+0.45 ns, which allows ``L`` up to ``7.143 - 0.25 - 0.45 - 1.5 - 0.85 = 4.1 ns``. At the fast corner
+the bank input holds (up to 0.64 ns) gain from the lead, and the read's hold allows up to about
+2.2 ns of it against the banks' 2.35 ns clock-to-output. The tree sets the real upper bound: the
+lead is bought with delay at the register tree's root, and the mean insertion delay must stay within
+2.2 ns while the SRAM branch itself takes about 0.9 ns, so the lead must stay within 1.3 ns.
+
+The star table's clock-to-output is 5.17 ns, so its read has room at any of these leads. It keeps
+the lower bound of 0.8 ns that its input holds at the fast corner were budgeted against.
+
+The tree stage therefore aims at 1.15 ns on placement estimates, with 1.05 ns at the least, and
+``make check-clocks`` requires 1.0 to 1.3 ns at the banks and 0.8 to 1.3 ns at the star table on
+the routed, extracted block. Run 29 read 1.106 to 1.111 ns at the banks and 0.952 ns at the star
+table, with a mean insertion delay of 2.173 ns.
 
 RTL freeze
 ----------

@@ -272,3 +272,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - not routed again
      - 1.10 (1.3's)
      - ``28_grade_measure_1_4.rst``
+   * - 29
+     - First layout at 140 MHz with 1.3's RTL (d8081b9 with d2fc410's global route change), signed off in both configurations
+     - +0.081 (``rse_140`` sign-off), +1.271 (``rse``)
+     - 0.00
+     - +0.075 fast, sign-off
+     - 0
+     - 0 router violations; LVS clean; DRC not read; one bank read data pin at 64.01 fF against 64 fF
+     - 1.11 (sign-off's cell area)
+     - ``29_first_layout_1_4.rst``
