@@ -79,6 +79,13 @@ if {$view eq "abstract"} {
   set ::clock_tree_built 1
   read_sdc $sdc_func
   write_sdc -no_timestamp $views/rse_func.sdc
+
+  # The 120 MHz constraints beside the grade's, for a chip that runs the core at 8.333 ns
+  set ::env(CORE_PERIOD) 8.333
+  read_sdc $sdc_func
+  write_sdc -no_timestamp $views/rse_func_120.sdc
+  set ::env(CORE_PERIOD) $core_period
+  read_sdc $sdc_func
   write_abstract_lef -bloat_occupied_layers $views/rse.lef
   cut_notch_from_abstract $views/rse.lef [notch_rectangle]
   set physical {}
