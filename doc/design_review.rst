@@ -394,7 +394,7 @@ the crossing and reset bounds, and the 120 MHz configuration on a layout closed 
      - ``signoff/rse_140.toml`` names ``build/grade/design_140.json``, which ``make
        grade-design`` writes from ``design.json`` with only ``clk`` at 7.143 ns (period and
        target), so every bench, gate-level and power run of the grade is at 7.143 ns.
-     - ``bench``, ``power`` and ``ir`` of ``rse_140`` in runs 29 and 30 and in the release run,
+     - ``bench``, ``power`` and ``ir`` of ``rse_140`` in runs 29 and 31 and in the release run,
        with ``power_mw`` from the 7.143 ns workload; ``make ci-function`` runs the grade's bench.
    * - G2
      - A register added to one rank splits it into two short ranks: W1 (4.521 ns at synthesis)
@@ -402,11 +402,12 @@ the crossing and reset bounds, and the 120 MHz configuration on a layout closed 
        1.0 ns limit. W1's worst path (``u_walker.current`` to ``w1_line_y``) is an accumulator loop
        and cannot take a pipeline register at all.
      - serious
-     - No rank is cut. Each half of the walker forms its own first line start, so a tile start
-       only selects the sum (no rank, no latency). A further cut would re-cut the whole pipeline
-       into one more rank, shown by ``make check-balance`` before layout. Run 29 met 140 MHz
-       without one.
-     - ``make check-balance`` and ``make check-placed-balance`` in CI, runs 29 and 30 and the
+     - No rank is cut. A further cut would re-cut the whole pipeline into one more rank, shown by
+       ``make check-balance`` before layout. Run 29 met 140 MHz with 1.3's RTL and every rank at
+       +0.30 ns or more once routed. The walker's line start sums formed per half (a tile start
+       only selects the sum, no rank and no latency) were tried in run 30 and not taken (the
+       specification's "RTL for the grade").
+     - ``make check-balance`` and ``make check-placed-balance`` in CI, runs 29 and 31 and the
        release run; the locked bench (latency 11 cycles at both periods).
    * - G3
      - A separate ``rse_140.limits.toml`` would pass the lock check with its limits as its own: a
@@ -415,7 +416,7 @@ the crossing and reset bounds, and the 120 MHz configuration on a layout closed 
      - ``signoff/rse_140.toml`` includes the locked ``signoff/rse.limits.toml`` unchanged, with
        the shared ``signoff/rse.block.toml``, and binds the grade with a goal of ``period_ns`` at
        most 7.143 ns. The 1.4 power and area targets are goals beside it.
-     - ``lock`` and ``goals`` of ``rse_140`` in runs 29 and 30 and in the release run.
+     - ``lock`` and ``goals`` of ``rse_140`` in runs 29 and 31 and in the release run.
    * - G4
      - The plan judged ranks against a common 6.0 ns of placed delay, but the balance script's
        delay already carries the 5% derate and the scan flip-flop's setup at slow is 0.32 to 0.8 ns.
@@ -425,4 +426,4 @@ the crossing and reset bounds, and the 120 MHz configuration on a layout closed 
      - Placement repairs the ranks at 7.143 ns to 0.4 ns of margin, the register tree's skew
        bound, and each rank is judged by its slack. The specification's "SRAM clock lead" uses the
        enables' setup of up to 0.85 ns.
-     - Each rank's placed slack in runs 29 and 30 (``make check-placed-balance``).
+     - Each rank's placed slack in runs 29 and 31 (``make check-placed-balance``).

@@ -188,10 +188,7 @@ The host is synchronous to ``cfg_clk``. While ``cfg_ack`` is low it drives ``cfg
 For a read it takes ``cfg_rdata`` while ``cfg_ack`` is high. ``cfg_rdata`` changes only when
 ``cfg_ack`` rises for a read, or in reset, so it keeps the last value read through writes. It then drops ``cfg_req`` and waits
 for ``cfg_ack`` to fall before it starts the next transfer. The block raises ``cfg_ack`` only after
-the access has been performed in the core domain, and drops it after ``cfg_req`` has fallen. A
-register read takes the register's value in the core cycle that performs it, and the core raises
-its acknowledge one ``clk`` cycle later, when that value is loaded into ``cfg_rdata`` (from release
-1.4). A write is acknowledged in the cycle that performs it.
+the access has been performed in the core domain, and drops it after ``cfg_req`` has fallen.
 
 A transfer takes about four ``cfg_clk`` cycles in each direction because the request and the
 acknowledge each cross a two-flop synchronizer. An access to the star table can take longer,

@@ -612,33 +612,40 @@ the core clock changed, so every bench, gate-level and power run of the grade is
 RTL for the grade
 ~~~~~~~~~~~~~~~~~
 
-Run 28 timed release 1.3's routed block at 7.143 ns and found 585 failing endpoints, the worst at
--0.786 ns. Most of the shortfall was in drivers sized for 8.333 ns, which the flow now sizes for
-the grade. Two cones changed in the RTL, and neither adds a rank or a cycle of latency.
+The RTL is release 1.3's. Run 28 timed 1.3's routed block at 7.143 ns and found 585 failing
+endpoints, the worst at -0.786 ns, most of them behind drivers and buffer trees that had been sized
+and downsized for 8.333 ns. Run 29 then built the same RTL with synthesis, placement and repair at
+7.143 ns and met the grade at sign-off with +0.081 ns, every rank at +0.30 ns or more once routed,
+so no path required a change to the RTL and no rank was cut.
+
+Two changes were made and tried in run 30, and are not in the release:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
 
    * - Module
-     - Path that required it (run 28, routed, 7.143 ns)
-     - Change
+     - Path it was for (run 28, routed, 7.143 ns)
+     - Change tried
    * - ``rse_warp_walker``
      - ``u_walker.current`` to ``w1_line_y``, -0.481 ns: the half select fans out to the start
        position and row step multiplexers, and the 40-bit line start adder follows them.
-     - Each half forms its own first line start (``half_line_x`` and ``half_line_y``) from its
-       start position and its pending or active row step. A tile start selects the finished sum,
-       so the adder no longer follows the half select. The walker's next state is the same in
-       every cycle. W1 falls from 4.521 to 4.196 ns at synthesis.
+     - Each half forms its own first line start from its start position and its pending or active
+       row step, and a tile start selects the finished sum. W1 fell from 4.521 to 4.196 ns at
+       synthesis, for about 7,000 um2.
    * - ``rse_cfg_regs``
      - A status register of the warp loader through the read multiplexer to ``xfer_rdata``,
-       -0.786 ns, the block's worst path.
-     - A register read samples the selected register in the cycle that performs it, and
-       ``xfer_rdata`` takes the sample one cycle later, when ``xfer_ack`` rises. The value read is
-       the one of the same edge as before, and writes are acknowledged as before.
+       -0.786 ns.
+     - A register read samples the selected register in the cycle that performs it, and the
+       acknowledge rises one core cycle later. 63 flip-flops and a clock gate, about 4,900 um2.
 
-The solve and centroid cones were left to delay mapping at the period's bound and to the flow's
-repair. The solve still finishes within its 1,106 cycles.
+Both passed the locked bench at both periods, the four-state run, mutants and coverage. With them
+the netlist grew by about 12,000 um2, the outline by 15 um, and the clock tree's clustering put
+three taps over its 24 gate buffers instead of four over 26, each with a repeater on its edge. The
+register tree's skew rose to 0.70 ns on placement estimates and its mean insertion delay to 2.56 ns
+(run 29: 0.37 and 2.44 ns), past the tree's targets, while the paths that the changes were for had
+already met the grade in run 29. The release therefore keeps 1.3's RTL. The tree's sensitivity to
+the count of its gate buffers is listed in the README.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~

@@ -1,11 +1,9 @@
 // Register file and the core end of the register port handshake.
 // A synchronized request starts an access: we copy the port's bundle into local flip-flops, then
 // perform the access in the next cycle, or hand a star-table access to the centroid unit and wait
-// for its acknowledge. A write is acknowledged as it is performed. A read samples its register in
-// that cycle and is acknowledged one cycle later, when the sampled value is joined into the read
-// data, which is held in flip-flops without reset until the next read. The acknowledge goes back
-// only if the request stayed high throughout, so an access left behind by a port reset completes
-// without acknowledging a later request.
+// for its acknowledge. The acknowledge goes back only if the request stayed high throughout, so an
+// access left behind by a port reset completes without acknowledging a later request. Read data
+// is held in flip-flops without reset until the next read.
 module rse_cfg_regs
   import rse_pkg::*;
 (
@@ -92,8 +90,6 @@ module rse_cfg_regs
   logic        table_access;
   logic        register_step;
   logic        complete;
-  logic        reply;
-  logic        finish;
   logic        access_clk;
   logic        access_we;
   logic [7:0]  access_addr;
@@ -107,11 +103,10 @@ module rse_cfg_regs
     .q     (req_seen)
   );
 
-  assign start = req_seen & ~xfer_ack & ~pending & ~reply;
+  assign start = req_seen & ~xfer_ack & ~pending;
   assign table_access = access_addr[7];
   assign register_step = pending & ~table_access;
   assign complete = register_step | host_tbl_ack;
-  assign finish = (complete & access_we) | reply;
 
   // local copy of the bundle, stable since before the request was synchronized
   rse_clock_gate u_access_gate (
@@ -131,7 +126,6 @@ module rse_cfg_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      reply <= 1'b0;
       dropped <= 1'b0;
       xfer_ack <= 1'b0;
       host_tbl_req <= 1'b0;
@@ -141,15 +135,13 @@ module rse_cfg_regs
       else if (complete)
         pending <= 1'b0;
 
-      reply <= complete & ~access_we;
-
       // a request that falls while its access runs was withdrawn by a port reset
       if (start)
         dropped <= 1'b0;
       else if (pending & ~req_seen)
         dropped <= 1'b1;
 
-      if (finish & req_seen & ~dropped)
+      if (complete & req_seen & ~dropped)
         xfer_ack <= 1'b1;
       else if (~req_seen)
         xfer_ack <= 1'b0;
@@ -426,9 +418,7 @@ module rse_cfg_regs
 
   // read multiplexer
   logic [31:0] read_value;
-  logic [31:0] warp_value;
   logic [31:0] table_value;
-  logic        warp_read;
 
   always_comb begin
     case (access_addr)
@@ -447,6 +437,12 @@ module rse_cfg_regs
       ADDR_COEF_D:      read_value = {{8{coef_d[23]}}, coef_d};
       ADDR_COEF_E:      read_value = {{8{coef_e[23]}}, coef_e};
       ADDR_COEF_F:      read_value = {{2{coef_f[29]}}, coef_f};
+      ADDR_WARP_A:      read_value = {{8{warp_a[23]}}, warp_a};
+      ADDR_WARP_B:      read_value = {{8{warp_b[23]}}, warp_b};
+      ADDR_WARP_C:      read_value = {{2{warp_c[29]}}, warp_c};
+      ADDR_WARP_D:      read_value = {{8{warp_d[23]}}, warp_d};
+      ADDR_WARP_E:      read_value = {{8{warp_e[23]}}, warp_e};
+      ADDR_WARP_F:      read_value = {{2{warp_f[29]}}, warp_f};
       ADDR_SUM_N:       read_value = {25'd0, sum_n};
       ADDR_SUM_U:       read_value = {10'd0, sum_u};
       ADDR_SUM_V:       read_value = {10'd0, sum_v};
@@ -470,61 +466,21 @@ module rse_cfg_regs
     endcase
   end
 
-  // The WARP registers sit at 0x18 to 0x1F, and the two above WARP_F read 0
-  assign warp_read = (access_addr[7:3] == ADDR_WARP_A[7:3]);
-
-  always_comb begin
-    case (access_addr[2:0])
-      ADDR_WARP_A[2:0]: warp_value = {{8{warp_a[23]}}, warp_a};
-      ADDR_WARP_B[2:0]: warp_value = {{8{warp_b[23]}}, warp_b};
-      ADDR_WARP_C[2:0]: warp_value = {{2{warp_c[29]}}, warp_c};
-      ADDR_WARP_D[2:0]: warp_value = {{8{warp_d[23]}}, warp_d};
-      ADDR_WARP_E[2:0]: warp_value = {{8{warp_e[23]}}, warp_e};
-      ADDR_WARP_F[2:0]: warp_value = {{2{warp_f[29]}}, warp_f};
-      default:          warp_value = 32'd0;
-    endcase
-  end
-
   // STAR_HI keeps its upper six bits in the table, but they are reserved and read 0
   assign table_value = host_tbl_hi ? {6'd0, host_tbl_rdata[25:0]} : host_tbl_rdata;
 
-  // Read sample. The warp loader's working set arrives late in the cycle, behind its own select,
-  // so a WARP read takes it through a short multiplexer of its own. Both selections are sampled at
-  // the edge that performs the read, and the read data take one of them one cycle later.
-  logic        sample_clk;
-  logic [31:0] sampled_value;
-  logic [31:0] sampled_warp;
-
-  rse_clock_gate u_sample_gate (
-    .clk         (clk),
-    .enable      (register_step & ~access_we),
-    .test_enable (scan_en),
-    .gclk        (sample_clk)
-  );
-
-  always_ff @(posedge sample_clk) begin
-    sampled_value <= read_value;
-    sampled_warp <= warp_value;
-  end
-
-  // Read data, loaded with the acknowledge. The table's read data stay in the centroid unit's
-  // register until its next access, so they need no sample here.
+  // read data
   logic rdata_clk;
 
   rse_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (reply),
+    .enable      (complete & ~access_we),
     .test_enable (scan_en),
     .gclk        (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (table_access)
-      xfer_rdata <= table_value;
-    else if (warp_read)
-      xfer_rdata <= sampled_warp;
-    else
-      xfer_rdata <= sampled_value;
+    xfer_rdata <= table_access ? table_value : read_value;
   end
 
 endmodule

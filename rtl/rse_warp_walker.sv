@@ -57,12 +57,8 @@ module rse_warp_walker (
   logic        start_first;
   logic [39:0] start_x;
   logic [39:0] start_y;
-  logic [39:0] start_line_x;
-  logic [39:0] start_line_y;
-  logic [1:0][23:0] half_b;
-  logic [1:0][23:0] half_e;
-  logic [1:0][39:0] half_line_x;
-  logic [1:0][39:0] half_line_y;
+  logic [23:0] start_b;
+  logic [23:0] start_e;
 
   logic [23:0] active_a;
   logic [23:0] active_b;
@@ -114,19 +110,9 @@ module rse_warp_walker (
   assign start_first = half_first[start_half];
   assign start_x = half_start_x[start_half];
   assign start_y = half_start_y[start_half];
-  assign start_line_x = half_line_x[start_half];
-  assign start_line_y = half_line_y[start_half];
+  assign start_b = start_first ? pending_b : active_b;
+  assign start_e = start_first ? pending_e : active_e;
   assign frame_begin = start && start_first;
-
-  // Each half sums its own first line start, a frame's first tile with the pending coefficients
-  // and any other with the active ones. A start then only selects a sum, which keeps the adders
-  // off the tile selection.
-  for (genvar h = 0; h < 2; h++) begin : g_half_line
-    assign half_b[h] = half_first[h] ? pending_b : active_b;
-    assign half_e[h] = half_first[h] ? pending_e : active_e;
-    assign half_line_x[h] = half_start_x[h] + {{16{half_b[h][23]}}, half_b[h]};
-    assign half_line_y[h] = half_start_y[h] + {{16{half_e[h][23]}}, half_e[h]};
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,8 +214,8 @@ module rse_warp_walker (
 
   always_ff @(posedge gclk_line) begin
     if (start) begin
-      w1_line_x <= start_line_x;
-      w1_line_y <= start_line_y;
+      w1_line_x <= start_x + {{16{start_b[23]}}, start_b};
+      w1_line_y <= start_y + {{16{start_e[23]}}, start_e};
     end else begin
       w1_line_x <= w1_line_x + step_b;
       w1_line_y <= w1_line_y + step_e;
