@@ -128,7 +128,8 @@ RTL: the line start sums of W1, which are formed when a half's header loads, and
 read, which takes a register stage (the acknowledge rises one core cycle later). The bank read
 needs more clock lead than 1.3's 0.873 to 0.948 ns, about 1.0 ns at least, and a strong driver on
 each read bit. The solve and centroid cones are left to delay mapping at the period's bound and to
-repair, and get a register only if a run at 140 MHz still misses them.
+repair, and get a register only if a run at 140 MHz still misses them. (Run 29 then met the grade
+with 1.3's RTL, and run 30 tried the two RTL changes; neither is in the release.)
 
 Not measured here: hold (unchanged by the period), the shift mode, and the typical and fast
 corners.

@@ -146,5 +146,6 @@ What followed
 -------------
 
 The layout met 140 MHz with 0.081 ns to spare, so the grade does not need a re-cut of the
-pipeline. Run 30 adds the two RTL changes for the grade (the walker's line start sums and the
-register read's sample stage), the ECO's electrical margin and the lead check.
+pipeline. Run 30 tried the two RTL changes (the walker's line start sums and the register read's
+sample stage). Run 31 takes run 29's routed database through the ECO again with its electrical
+margin, and is the record of release 1.4.

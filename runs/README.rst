@@ -281,3 +281,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations; LVS clean; DRC not read; one bank read data pin at 64.01 fF against 64 fF
      - 1.11 (sign-off's cell area)
      - ``29_first_layout_1_4.rst``
+   * - 30
+     - The walker's line start sums and the register read's sample stage (23e4916), stopped after the clock tree: skew 0.70 ns on estimates; reverted
+     - -0.066 (after the tree)
+     - not read
+     - +0.049 fast (after the tree)
+     - not routed
+     - not routed
+     - 1.12 (after the tree)
+     - ``30_rtl_for_grade_1_4.rst``
