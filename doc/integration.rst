@@ -405,7 +405,7 @@ which release 1.2's functional models equal, are compared with them under `Relea
 
 .. port-timing: begin
 
-The figures below are read from the Liberty models of run 25, commit 0417c13, at the corners slow
+The figures below are read from the Liberty models of run 31, commit 115f825, at the corners slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each cell gives the slow / typical
 / fast figures in ns. Setup and hold are the worst pin of the row, and clock to output is read at
 the load that the block's constraints put on the pin (10 fF). The budgets are the maximum port
@@ -424,37 +424,37 @@ ns. A figure that the model does not give is marked --.
    * - ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data[15:0]``
      - ``clk``
      - 4.2
-     - -0.794 / -0.539 / -0.400
-     - 1.122 / 0.738 / 0.516
+     - -0.994 / -0.662 / -0.480
+     - 1.245 / 0.825 / 0.582
    * - ``tile_valid``, ``tile_data[63:0]``
      - ``clk``
      - 2.9
-     - -0.570 / -0.400 / -0.307
-     - 1.135 / 0.754 / 0.544
+     - -0.445 / -0.367 / -0.308
+     - 1.247 / 0.821 / 0.580
    * - ``rec_in_valid``, ``rec_in_data[79:0]``
      - ``clk``
      - 2.9
-     - -0.704 / -0.481 / -0.358
-     - 1.074 / 0.705 / 0.494
+     - -0.893 / -0.595 / -0.434
+     - 1.254 / 0.815 / 0.564
    * - ``rec_out_ready``
      - ``clk``
      - 2.9
-     - 1.614 / 0.953 / 0.553
-     - 0.946 / 0.644 / 0.476
+     - 1.072 / 0.584 / 0.316
+     - 1.159 / 0.766 / 0.548
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 0.280 / 0.170 / 0.103
-     - 0.259 / 0.157 / 0.113
+     - 0.412 / 0.249 / 0.153
+     - -0.081 / -0.048 / -0.036
    * - ``rst_n``
      - ``clk``
      - none, asynchronous
-     - -1.343 / -0.905 / -0.654
+     - -1.690 / -1.080 / -0.743
      - -- / -- / --
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - none, asynchronous
-     - -0.235 / -0.153 / -0.106
+     - -0.268 / -0.172 / -0.116
      - -- / -- / --
    * - ``scan_en``, ``test_mode``
      -
@@ -463,14 +463,14 @@ ns. A figure that the model does not give is marked --.
      - no arc in the model
    * - ``scan_in[7:0]``
      - ``clk``
-     - 4.1665
-     - -0.471 / -0.390 / -0.352
-     - 1.175 / 0.782 / 0.579
+     - 3.5715
+     - -0.652 / -0.489 / -0.379
+     - 1.331 / 0.879 / 0.643
    * - ``scan_in[8]``
      - ``cfg_clk``
      - 16.6665
-     - -0.092 / -0.083 / -0.069
-     - 0.232 / 0.160 / 0.123
+     - -0.104 / -0.090 / -0.072
+     - 0.244 / 0.167 / 0.127
 
 .. list-table::
    :header-rows: 1
@@ -484,33 +484,33 @@ ns. A figure that the model does not give is marked --.
    * - ``tile_ready``
      - ``clk``
      - 3.3
-     - 3.046 / 1.936 / 1.321
-     - 3.167 / 2.017 / 1.365
+     - 3.039 / 1.900 / 1.281
+     - 3.154 / 1.977 / 1.323
    * - ``rec_in_ready``
      - ``clk``
      - 3.3
-     - 2.555 / 1.615 / 1.097
-     - 2.630 / 1.663 / 1.124
+     - 2.668 / 1.687 / 1.145
+     - 2.737 / 1.730 / 1.170
    * - ``rec_out_valid``, ``rec_out_data[79:0]``
      - ``clk``
      - 3.3
-     - 2.399 / 1.543 / 1.062
-     - 2.780 / 1.759 / 1.183
+     - 2.591 / 1.654 / 1.131
+     - 3.102 / 1.948 / 1.300
    * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 1.094 / 0.685 / 0.458
-     - 1.404 / 0.869 / 0.573
+     - 1.124 / 0.701 / 0.467
+     - 1.422 / 0.879 / 0.578
    * - ``scan_out[7:0]``
      - ``clk``
-     - 4.1665
-     - 2.419 / 1.563 / 1.088
-     - 3.371 / 2.096 / 1.376
+     - 3.5715
+     - 2.849 / 1.820 / 1.231
+     - 3.434 / 2.142 / 1.414
    * - ``scan_out[8]``
      - ``cfg_clk``
      - 16.6665
-     - 1.491 / 0.913 / 0.599
-     - 1.533 / 0.941 / 0.612
+     - 1.553 / 0.945 / 0.616
+     - 1.606 / 0.982 / 0.635
 
 .. list-table::
    :header-rows: 1
@@ -521,13 +521,13 @@ ns. A figure that the model does not give is marked --.
      - Insertion delay, earliest sink (slow / typical / fast)
      - Insertion delay, latest sink (slow / typical / fast)
    * - ``clk``
-     - 22.7 / 23.4 / 24.5
-     - 0.964 / 0.622 / 0.436
-     - 2.124 / 1.388 / 0.980
+     - 24.7 / 25.2 / 26.1
+     - 0.992 / 0.635 / 0.439
+     - 2.310 / 1.508 / 1.058
    * - ``cfg_clk``
-     - 35.6 / 35.0 / 34.7
-     - 0.562 / 0.352 / 0.239
-     - 0.717 / 0.452 / 0.305
+     - 36.6 / 35.8 / 35.4
+     - 0.574 / 0.363 / 0.242
+     - 0.705 / 0.443 / 0.300
 
 .. port-timing: end
 

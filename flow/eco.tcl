@@ -371,6 +371,39 @@ proc size_up_violators {} {
 }
 set eco_drive_buffers 0
 
+# SRAM outputs near their load limit
+# repair_design leaves a net that an SRAM output drives as it is, and run 29 left a bank's read
+# data bit driving 64.2 fF of wire to a column multiplexer 290 um away, against the pin's 64 fF.
+# Each SRAM output whose load lies within 10% of that limit at the slow corner gets a buffer at
+# its pin, which then drives the load.
+set sram_output_limit 64e-15
+proc buffer_sram_outputs {} {
+  set block [ord::get_db_block]
+  set scene [sta::find_scene slow]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [$net capacitance $scene max] < 0.9 * $::sram_output_limit} {
+        continue
+      }
+      set load [$net capacitance $scene max]
+      set iterm [sta::sta_to_db_pin $pin]
+      set load_pins [get_pins -of_objects $net -filter "direction == input"]
+      set box [$iterm getBBox]
+      set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+      set index [incr ::eco_sram_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins -location $location \
+        -buffer_name eco_sram_$index -net_name eco_sram_net_$index
+      puts [format "eco: %s drives %.1f fF, buffered" [get_full_name $pin] [expr {$load * 1e15}]]
+      incr added
+    }
+  }
+  return $added
+}
+set eco_sram_buffers 0
+
 # Electrical repair first, with the flow's limits 10% inside sign-off's, then setup and hold. The
 # setup margin of 0.3 ns is release 1.3's setup target: with 0.03 ns, run 23 left the register
 # file's read paths at +0.096 ns by this round's reading and +0.226 ns at sign-off. The
@@ -379,6 +412,7 @@ set eco_drive_buffers 0
 # where sign-off read -0.022 ns).
 repair_design -slew_margin 10 -cap_margin 10
 size_up_violators
+buffer_sram_outputs
 # Pin swaps are left out, since a swap changes a routed net's pins without its stored global
 # route.
 repair_timing -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -skip_pin_swap -verbose
