@@ -405,7 +405,7 @@ which release 1.2's functional models equal, are compared with them under `Relea
 
 .. port-timing: begin
 
-The figures below are read from the Liberty models of run 31, commit 115f825, at the corners slow
+The figures below are read from the Liberty models of run 31, commit 8fbfa84, at the corners slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each cell gives the slow / typical
 / fast figures in ns. Setup and hold are the worst pin of the row, and clock to output is read at
 the load that the block's constraints put on the pin (10 fF). The budgets are the maximum port
@@ -424,32 +424,32 @@ ns. A figure that the model does not give is marked --.
    * - ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data[15:0]``
      - ``clk``
      - 4.2
-     - -0.994 / -0.662 / -0.480
+     - -0.995 / -0.663 / -0.480
      - 1.245 / 0.825 / 0.582
    * - ``tile_valid``, ``tile_data[63:0]``
      - ``clk``
      - 2.9
-     - -0.445 / -0.367 / -0.308
+     - -0.446 / -0.367 / -0.308
      - 1.247 / 0.821 / 0.580
    * - ``rec_in_valid``, ``rec_in_data[79:0]``
      - ``clk``
      - 2.9
-     - -0.893 / -0.595 / -0.434
-     - 1.254 / 0.815 / 0.564
+     - -0.894 / -0.596 / -0.434
+     - 1.255 / 0.816 / 0.564
    * - ``rec_out_ready``
      - ``clk``
      - 2.9
-     - 1.072 / 0.584 / 0.316
+     - 1.073 / 0.584 / 0.317
      - 1.159 / 0.766 / 0.548
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 0.412 / 0.249 / 0.153
+     - 0.417 / 0.252 / 0.154
      - -0.081 / -0.048 / -0.036
    * - ``rst_n``
      - ``clk``
      - none, asynchronous
-     - -1.690 / -1.080 / -0.743
+     - -1.690 / -1.081 / -0.743
      - -- / -- / --
    * - ``cfg_rst_n``
      - ``cfg_clk``
@@ -469,7 +469,7 @@ ns. A figure that the model does not give is marked --.
    * - ``scan_in[8]``
      - ``cfg_clk``
      - 16.6665
-     - -0.104 / -0.090 / -0.072
+     - -0.105 / -0.090 / -0.072
      - 0.244 / 0.167 / 0.127
 
 .. list-table::
@@ -484,18 +484,18 @@ ns. A figure that the model does not give is marked --.
    * - ``tile_ready``
      - ``clk``
      - 3.3
-     - 3.039 / 1.900 / 1.281
-     - 3.154 / 1.977 / 1.323
+     - 3.040 / 1.900 / 1.282
+     - 3.154 / 1.978 / 1.324
    * - ``rec_in_ready``
      - ``clk``
      - 3.3
-     - 2.668 / 1.687 / 1.145
-     - 2.737 / 1.730 / 1.170
+     - 2.669 / 1.687 / 1.145
+     - 2.737 / 1.731 / 1.170
    * - ``rec_out_valid``, ``rec_out_data[79:0]``
      - ``clk``
      - 3.3
-     - 2.591 / 1.654 / 1.131
-     - 3.102 / 1.948 / 1.300
+     - 2.592 / 1.655 / 1.131
+     - 3.104 / 1.949 / 1.301
    * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata[31:0]``
      - ``cfg_clk``
      - 16.6665
@@ -504,8 +504,8 @@ ns. A figure that the model does not give is marked --.
    * - ``scan_out[7:0]``
      - ``clk``
      - 3.5715
-     - 2.849 / 1.820 / 1.231
-     - 3.434 / 2.142 / 1.414
+     - 2.849 / 1.820 / 1.230
+     - 3.435 / 2.143 / 1.414
    * - ``scan_out[8]``
      - ``cfg_clk``
      - 16.6665
@@ -523,7 +523,7 @@ ns. A figure that the model does not give is marked --.
    * - ``clk``
      - 24.7 / 25.2 / 26.1
      - 0.992 / 0.635 / 0.439
-     - 2.310 / 1.508 / 1.058
+     - 2.311 / 1.509 / 1.058
    * - ``cfg_clk``
      - 36.6 / 35.8 / 35.4
      - 0.574 / 0.363 / 0.242
@@ -988,6 +988,118 @@ Spare cells
 The block carries no spare cells: the requirements have every cell serve the function. A later
 change that needs a gate is therefore a base-layer ECO, with every other cell kept in place as the
 1.2 ECO did, and the chip takes new masks for every layer that it changes.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a 140 MHz speed grade. The block is one layout, closed at a core period of
+7.143 ns, and it is signed off at 8.333 ns against the specification and at 7.143 ns as the grade.
+A chip top that runs the core at 120 MHz and one that runs it at 140 MHz take the same views. The
+RTL, the ports, the outline, the pins, the supply straps and the IR feed points are release 1.3's,
+and so are the latencies in cycles: the warp-and-stack pipeline still answers 11 cycles after
+coordinate issue at most, so the frame store's fetch-ahead does not change.
+
+Selecting the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade is selected by the clock that the chip delivers to ``clk`` and by the constraints that
+it times the block with. The views hold both: ``rse_func.sdc`` has ``clk`` at 7.143 ns and
+``rse_func_120.sdc`` at 8.333 ns, with the same port budgets, uncertainty, derate and exceptions.
+In the source constraints, ``constraints/rse_func.sdc`` reads the period from the environment
+variable ``CORE_PERIOD`` and takes 8.333 ns when it is not set. The Liberty models, the abstract,
+the netlists and the parasitics are the same for both grades. The register port stays at 30 MHz
+and scan shift at 25 MHz, and the bounds on the register port crossings and the resets stay at
+8.333 ns in both.
+
+Port timing at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are in nanoseconds and do not follow the period, so the grade only takes room
+from the chip's side of each path. The table gives the room that is left at each port once the
+budget and the model's own figure are taken from the period, counted from the registers' mean
+clock arrival as the budgets are (run 31: 2.174 ns at slow and 0.959 ns at fast). For an input it
+is ``T - mean - budget - setup``, and for an output ``T + mean - budget - clock to output`` at the
+slowest pin. The figures of the models are under `Figures of the timing models`_. Holds do not
+depend on the period and are as listed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 27 27
+
+   * - Ports
+     - Budget, ns
+     - Room at 120 MHz, ns (slow / fast)
+     - Room at 140 MHz, ns (slow / fast)
+   * - ``pix_*`` inputs
+     - 4.2
+     - 2.954 / 3.654
+     - 1.764 / 2.464
+   * - ``tile_valid``, ``tile_data`` inputs
+     - 2.9
+     - 3.705 / 4.782
+     - 2.515 / 3.592
+   * - ``rec_in_valid``, ``rec_in_data`` inputs
+     - 2.9
+     - 4.153 / 4.908
+     - 2.963 / 3.718
+   * - ``rec_out_ready`` input
+     - 2.9
+     - 2.186 / 4.157
+     - 0.996 / 2.967
+   * - ``tile_ready`` output
+     - 3.3
+     - 4.053 / 4.668
+     - 2.863 / 3.478
+   * - ``rec_in_ready`` output
+     - 3.3
+     - 4.470 / 4.822
+     - 3.280 / 3.632
+   * - ``rec_out_valid``, ``rec_out_data`` outputs
+     - 3.3
+     - 4.103 / 4.691
+     - 2.913 / 3.501
+
+``rec_out_ready``, which drives the output stage's load enables, keeps the least room at 140 MHz,
+about 1.0 ns at slow. Every budget of the specification holds at both grades, as the ``sdc`` and
+``slack`` checks of both configurations show.
+
+Clock latency against 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage aims the SRAM branch at a longer lead for the banks' read at 140 MHz (1.107 to
+1.111 ns at slow against 1.3's 0.873 to 0.948 ns), which puts more delay at the register tree's
+root. The registers' clock arrival relative to the ``clk`` pin (``make check-clocks``, extracted,
+run 31) moves as follows, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Mean, 1.3 / 1.4
+     - Earliest, 1.3 / 1.4
+     - Latest, 1.3 / 1.4
+     - Skew, 1.3 / 1.4
+   * - slow
+     - 1.978 / 2.174
+     - 1.799 / 1.986
+     - 2.157 / 2.345
+     - 0.358 / 0.358
+   * - typical
+     - 1.276 / 1.395
+     - 1.159 / 1.270
+     - 1.400 / 1.522
+     - 0.241 / 0.252
+   * - fast
+     - 0.881 / 0.959
+     - 0.796 / 0.870
+     - 0.981 / 1.061
+     - 0.185 / 0.191
+
+A chip top balanced on 1.3's views must deliver ``clk`` to its own registers 0.196 ns later at
+the slow corner and 0.078 ns later at the fast one than for 1.3, or the block's pin that much
+earlier. The models' ``clk`` insertion delay at the latest sink is 2.311 ns at slow and 1.058 ns at
+fast (1.3: 2.124 and 0.980 ns).
 
 State of closure
 ----------------
