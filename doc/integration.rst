@@ -9,14 +9,14 @@ come from the frame-store memory controller, which sits in the notch of the L an
 on the notch's two inner edges. The function behind the ports is given in the Naktong-RSE
 specification, and what is seen at the ports and registers in the Naktong-RSE interface.
 
-Figures in these notes name the run they come from. The current release is 1.3 (run 27,
-commit 4e72ec5, whose layout was first released as run 26 at commit 9a5f744), a new layout of release 1.2's function with less area and power (see
-`Release 1.3`_). Its outline is smaller, so its pins, supply straps, feed points and clock
-latency all move, and a chip top built on 1.2's views must take the changes listed there. The port
-timing below is that of 1.3's views (run 25). Since commit 4e72ec5 the abstract's pins also carry
-antenna figures (see `Hand-off views`_). Release 1.2 (run 20) was a metal-only ECO of
-release 1.1 that gave 40 loader flip-flops the core reset (see `Release 1.2`_), and release 1.1
-kept 1.0's RTL, outline, macros and pins and rebuilt the clock tree (see `Insertion delay`_).
+Figures in these notes name the run they come from. The current release is 1.4 (commit da1fc21,
+record run 31), which adds a 140 MHz speed grade on one layout with release 1.3's RTL, outline and
+pins (see `Release 1.4`_). The port timing below is that of 1.4's views (run 31). Release 1.3
+(run 27, commit 4e72ec5) was a new layout of release 1.2's function with less area and power (see
+`Release 1.3`_), and since its commit 4e72ec5 the abstract's pins also carry antenna figures (see
+`Hand-off views`_). Release 1.2 (run 20) was a metal-only ECO of release 1.1 that gave 40 loader
+flip-flops the core reset (see `Release 1.2`_), and release 1.1 kept 1.0's RTL, outline, macros
+and pins and rebuilt the clock tree (see `Insertion delay`_).
 
 Placement in the chip
 ---------------------
@@ -176,20 +176,22 @@ at these heights or with more crossings, gives the block's own drop or less.
    :widths: 20 20 20 40
 
    * - Rail
-     - Drop (run 25)
+     - Drop at 120 MHz (run 31)
+     - Drop at 140 MHz (run 31)
      - Limit
-     - Share of the limit used
    * - ``VDD``
-     - 0.090% (1.08 mV)
+     - 0.107% (1.28 mV)
+     - 0.124% (1.49 mV)
      - 3%
-     - about 3%
    * - ``VSS``
-     - 0.097% (1.16 mV)
+     - 0.093% (1.11 mV)
+     - 0.108% (1.29 mV)
      - 3%
-     - about 3%
 
-The block drew 34.5 mW on the workload run, 8.07 mW of it in the clock network (run 25; 39.9 and
-10.2 mW in release 1.2, run 20, and 52.8 and 22.9 mW with 1.0's tree on run 12). The analysis
+The block drew 34.6 mW on the workload run at 120 MHz, 7.97 mW of it in the clock network, and
+39.7 mW with 9.23 mW at 140 MHz (run 31). Release 1.3 drew 34.5 and 8.07 mW (run 25), 1.2 39.9 and
+10.2 mW (run 20), and 1.0's tree 52.8 and 22.9 mW (run 12). The 140 MHz figures come from the same
+workload run at 7.143 ns. The analysis
 sees each SRAM through its supply pins in the abstract, so the drop inside the macros is not in
 these figures, and for the SRAMs they are an estimate.
 
@@ -206,8 +208,8 @@ Clocks
      - Relation
    * - ``clk``
      - functional
-     - 8.333 ns (120 MHz)
-     - Core clock, set by the sensor's 120 Mpixel/s readout.
+     - 8.333 ns (120 MHz), or 7.143 ns (140 MHz) in the speed grade
+     - Core clock, set by the sensor's 120 or 140 Mpixel/s readout.
    * - ``cfg_clk``
      - functional
      - 33.333 ns (30 MHz)
@@ -400,8 +402,9 @@ Figures of the timing models
 
 The tables between the two markers below are written by ``make port-timing`` from the Liberty
 models and the functional constraints in the views folder, and are replaced whenever it runs.
-The figures now there come from run 25 (commit 0417c13), the record run of release 1.3; run 16's,
-which release 1.2's functional models equal, are compared with them under `Release 1.3`_.
+The figures now there come from run 31 (commit 8fbfa84), the record run of release 1.4. Release
+1.3's (run 25) are compared with 1.2's under `Release 1.3`_, and the clock insertion against 1.3's
+under `Release 1.4`_.
 
 .. port-timing: begin
 
@@ -1104,9 +1107,8 @@ fast (1.3: 2.124 and 0.980 ns).
 State of closure
 ----------------
 
-The budgets and limits in these notes are what the block is closed to. Run 25 built release 1.3's
-views and ran sign-off and every project script to SIGNOFF PASS. The release run, run 27 (commit
-4e72ec5), built them again from an empty build folder with the release bars to SIGNOFF PASS with
-every script passing, with the same layout as run 26 (commit 9a5f744) and the abstract's antenna
-figures added. The README gives its verdict, which targets are met and what is open. Release 1.2's
-views build from commit 8f6adf6.
+The budgets and limits in these notes are what the block is closed to. Run 31 built release 1.4's
+views and ran both sign-off configurations and every project script to SIGNOFF PASS, at 120 MHz
+against the specification and at 140 MHz as the grade. The README gives the release run, which
+targets are met and what is open. Release 1.3's views build from commit 4e72ec5 and release 1.2's
+from commit 8f6adf6.

@@ -290,3 +290,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - not routed
      - 1.12 (after the tree)
      - ``30_rtl_for_grade_1_4.rst``
+   * - 31
+     - Release 1.4's record: run 29's routed database through the ECO of 8fbfa84 (SRAM outputs buffered), both configurations with ``--record``: SIGNOFF PASS twice, every script passing
+     - +0.081 (``rse_140``), +1.271 (``rse``), sign-off
+     - 0.00
+     - +0.200 slow, +0.075 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna; DRC with the extra rules and LVS clean
+     - 1.11 (sign-off's cell area)
+     - ``31_record_1_4.rst``
