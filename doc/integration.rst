@@ -10,7 +10,7 @@ on the notch's two inner edges. The function behind the ports is given in the Na
 specification, and what is seen at the ports and registers in the Naktong-RSE interface.
 
 Figures in these notes name the run they come from. The current release is 1.4 (commit da1fc21,
-record run 31), which adds a 140 MHz speed grade on one layout with release 1.3's RTL, outline and
+release run 32, record run 31), which adds a 140 MHz speed grade on one layout with release 1.3's RTL, outline and
 pins (see `Release 1.4`_). The port timing below is that of 1.4's views (run 31). Release 1.3
 (run 27, commit 4e72ec5) was a new layout of release 1.2's function with less area and power (see
 `Release 1.3`_), and since its commit 4e72ec5 the abstract's pins also carry antenna figures (see
@@ -1109,6 +1109,8 @@ State of closure
 
 The budgets and limits in these notes are what the block is closed to. Run 31 built release 1.4's
 views and ran both sign-off configurations and every project script to SIGNOFF PASS, at 120 MHz
-against the specification and at 140 MHz as the grade. The README gives the release run, which
+against the specification and at 140 MHz as the grade. The release run, run 32 (commit da1fc21),
+built them again from an empty build folder with the release bars to SIGNOFF PASS in both
+configurations with every script passing, byte for byte the same views. The README gives which
 targets are met and what is open. Release 1.3's views build from commit 4e72ec5 and release 1.2's
 from commit 8f6adf6.

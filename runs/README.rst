@@ -299,3 +299,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna; DRC with the extra rules and LVS clean
      - 1.11 (sign-off's cell area)
      - ``31_record_1_4.rst``
+   * - 32
+     - Release 1.4 from a clean checkout of da1fc21 and an empty build folder, ``--release``: SIGNOFF PASS for ``rse`` and ``rse_140``, record matched, every script passing, final DEF equal to run 31's
+     - +0.081 (``rse_140``), +1.271 (``rse``), sign-off
+     - 0.00
+     - +0.200 slow, +0.075 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean (extra rules left out at a release), LVS clean
+     - 1.11 (sign-off's cell area)
+     - ``32_release_1_4.rst``

@@ -16,12 +16,16 @@ the frame-store memory controller.
 Release 1.4 adds a 140 MHz speed grade for the camera's 140 Mpixel/s readout: one new layout,
 built and closed with a core clock of 7.143 ns and signed off twice on the same build,
 `signoff/rse.toml` against the specification at 120 MHz and `signoff/rse_140.toml` at the grade.
-Release 1.4 is **signed off** at both clocks on run 31's build: `make signoff THREADS=8
-SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** for `rse` and for `rse_140` (29 checks passed each;
-frozen, rebuilt, levels and faults not applicable), with an empty `signoff/pending` and every
-project script passing. The release run of commit da1fc21 from a clean checkout and an empty
-build folder (run 32) has no record yet. The figures below are run 31's
-(`runs/31_record_1_4.rst`).
+Release 1.4 is **signed off** at both clocks. Run 32 (commit da1fc21) ran `make signoff THREADS=8
+SIGNOFF_ARGS=--release` from a clean checkout and an empty build folder, in one pass: it built the
+block to GDS and views at 7.143 ns, ran `signoff run` on both configurations with the release bars,
+every check in modes `func` and `shift` at the slow, typical and fast corners, and the project's
+own scripts. Both verdicts were **SIGNOFF PASS** (30 checks passed each, the record compared with
+run 31's figures in `runs/signoff.csv`; frozen, rebuilt, levels and faults not applicable), with
+an empty `signoff/pending`, and every script passed (`signoff: the configuration and every script
+passed`). The figures below come from the record run 31, whose final DEF and views run 32
+reproduced byte for byte (`runs/31_record_1_4.rst`, `runs/32_release_1_4.rst`). The release bars
+leave out the kit's extra DRC rules on a block of this size; run 31 ran them and passed.
 
 What changed:
 
@@ -68,12 +72,13 @@ What changed:
 | IR drop, worse rail | 0.097% | 3% | 0.107% | 0.124% |
 | Fanout, scan flush, four-state run, floorplan, ties, feed points, equivalence | pass | pass | pass (23 loads; SCAN PASS; XPROP PASS; every compare point proved) | pass |
 
-The way there is in runs 28 to 31 (`runs/README.rst`): run 28 timed 1.3's layout at 140 MHz, run
-29 laid out 1.3's RTL at 140 MHz, run 30 tried the two RTL changes, and run 31 is the record.
+The way there is in runs 28 to 32 (`runs/README.rst`): run 28 timed 1.3's layout at 140 MHz, run
+29 laid out 1.3's RTL at 140 MHz, run 30 tried the two RTL changes, run 31 is the record and run 32
+the release run. The commits after da1fc21 add only run 32's record and documents.
 
 Releases: 1.0 is commit ddc16e9 (signed off on run 12), 1.1 is commit 9147ab6 with its records up
 to 0d762cb (run 16), 1.2 is commit 8f6adf6 (run 20), 1.3 is commit 4e72ec5 (run 27; its layout was
-first released at 9a5f744, run 26), and 1.4 is commit da1fc21 (record run 31; release run 32 not yet recorded). Each builds from its own
+first released at 9a5f744, run 26), and 1.4 is commit da1fc21 (run 32). Each builds from its own
 commit; 1.2's checkout builds 1.1's database and applies its ECO to it.
 
 ## Targets and results
