@@ -394,7 +394,7 @@ the crossing and reset bounds, and the 120 MHz configuration on a layout closed 
      - ``signoff/rse_140.toml`` names ``build/grade/design_140.json``, which ``make
        grade-design`` writes from ``design.json`` with only ``clk`` at 7.143 ns (period and
        target), so every bench, gate-level and power run of the grade is at 7.143 ns.
-     - ``bench``, ``power`` and ``ir`` of ``rse_140`` in runs 29 and 31 and in the release run,
+     - ``bench``, ``power`` and ``ir`` of ``rse_140`` in runs 29 and 31 and in the release run 32,
        with ``power_mw`` from the 7.143 ns workload; ``make ci-function`` runs the grade's bench.
    * - G2
      - A register added to one rank splits it into two short ranks: W1 (4.521 ns at synthesis)
@@ -408,7 +408,7 @@ the crossing and reset bounds, and the 120 MHz configuration on a layout closed 
        only selects the sum, no rank and no latency) were tried in run 30 and not taken (the
        specification's "RTL for the grade").
      - ``make check-balance`` and ``make check-placed-balance`` in CI, runs 29 and 31 and the
-       release run; the locked bench (latency 11 cycles at both periods).
+       release run 32; the locked bench (latency 11 cycles at both periods).
    * - G3
      - A separate ``rse_140.limits.toml`` would pass the lock check with its limits as its own: a
        bar relaxed in that copy, or a later change to the locked file, would go unseen.
@@ -416,7 +416,7 @@ the crossing and reset bounds, and the 120 MHz configuration on a layout closed 
      - ``signoff/rse_140.toml`` includes the locked ``signoff/rse.limits.toml`` unchanged, with
        the shared ``signoff/rse.block.toml``, and binds the grade with a goal of ``period_ns`` at
        most 7.143 ns. The 1.4 power and area targets are goals beside it.
-     - ``lock`` and ``goals`` of ``rse_140`` in runs 29 and 31 and in the release run.
+     - ``lock`` and ``goals`` of ``rse_140`` in runs 29 and 31 and in the release run 32.
    * - G4
      - The plan judged ranks against a common 6.0 ns of placed delay, but the balance script's
        delay already carries the 5% derate and the scan flip-flop's setup at slow is 0.32 to 0.8 ns.
