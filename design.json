@@ -13,6 +13,7 @@
     "rtl/rse_cfg_port.sv",
     "rtl/rse_cfg_regs.sv",
     "rtl/rse_clock_gate.sv",
+    "rtl/rse_reset_clocked.sv",
     "rtl/rse_reset_sync.sv",
     "rtl/rse_solve.sv",
     "rtl/rse_solve_adder.sv",

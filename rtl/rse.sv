@@ -57,6 +57,16 @@ module rse (
     .rst_n_out (port_rst_n)
   );
 
+  // The star table's port registers take a reset that asserts and releases at clk edges, so that
+  // a core reset never moves the macro's pins between edges.
+  logic table_rst_n;
+
+  rse_reset_clocked u_table_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (table_rst_n)
+  );
+
   // register port crossing
   logic        xfer_req;
   logic        xfer_we;
@@ -167,6 +177,7 @@ module rse (
   rse_cfg_regs u_cfg_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .table_rst_n        (table_rst_n),
     .scan_en            (scan_en),
     .xfer_req           (xfer_req),
     .xfer_we            (xfer_we),
@@ -232,6 +243,7 @@ module rse (
   rse_centroid u_centroid (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .table_rst_n          (table_rst_n),
     .scan_en              (scan_en),
     .pix_valid            (pix_valid),
     .pix_data             (pix_data),
@@ -270,6 +282,7 @@ module rse (
   rse_solve u_solve (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .table_rst_n          (table_rst_n),
     .scan_en              (scan_en),
     .frame_width          (frame_width),
     .frame_height         (frame_height),

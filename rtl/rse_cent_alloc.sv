@@ -8,6 +8,7 @@ module rse_cent_alloc #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             table_rst_n,
   input  logic             line_start,
   input  logic [11:0]      row,
   input  logic             cent_enable,
@@ -48,10 +49,8 @@ module rse_cent_alloc #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
-      busy <= 1'b0;
       after_writeback <= 1'b0;
       target <= '0;
-      issued <= '0;
       read_sent <= 1'b0;
       read_ready <= 1'b0;
       solve_scan_done <= 1'b0;
@@ -59,22 +58,34 @@ module rse_cent_alloc #(
       enable_q <= cent_enable;
       solve_scan_done <= finish & after_writeback;
       if (start) begin
-        busy <= 1'b1;
         after_writeback <= solve_writeback_done;
         target <= row0_start ? 13'd0 : {1'b0, row} + 13'd1;
-        issued <= '0;
         read_sent <= 1'b0;
         read_ready <= 1'b0;
       end else begin
         if (finish) begin
-          busy <= 1'b0;
           after_writeback <= 1'b0;
-        end
-        if (scan_grant) begin
-          issued <= issued + 7'd1;
         end
         read_sent <= scan_grant;
         read_ready <= read_sent;
+      end
+    end
+  end
+
+  // The scan's request and index reach the table's pins, so they take the table port's reset.
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      busy <= 1'b0;
+      issued <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      issued <= '0;
+    end else begin
+      if (finish) begin
+        busy <= 1'b0;
+      end
+      if (scan_grant) begin
+        issued <= issued + 7'd1;
       end
     end
   end

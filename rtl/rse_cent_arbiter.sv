@@ -1,9 +1,10 @@
 // Star-table port of the centroid unit: the solve first, then the allocator's
 // scan, then the register port. Read data is registered before any logic,
 // because the macro's clock-to-output takes most of a cycle.
+// The registers take the table port's reset, which moves only at clk edges.
 module rse_cent_arbiter (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic        solve_tbl_en,
   input  logic        solve_tbl_we,
@@ -66,8 +67,8 @@ module rse_cent_arbiter (
   end
 
   // read data capture
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       read_sent <= 1'b0;
     end else begin
       read_sent <= ram_enable & ~ram_write;
@@ -86,8 +87,8 @@ module rse_cent_arbiter (
   end
 
   // register port access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       host_sent <= 1'b0;
       host_ready <= 1'b0;
       host_half <= 1'b0;

@@ -7,6 +7,7 @@ module rse_centroid #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic        pix_valid,
   input  logic [15:0] pix_data,
@@ -119,7 +120,7 @@ module rse_centroid #(
   // star table
   rse_cent_arbiter u_arbiter (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .table_rst_n     (table_rst_n),
     .scan_en         (scan_en),
     .solve_tbl_en    (solve_tbl_en),
     .solve_tbl_we    (solve_tbl_we),
@@ -161,6 +162,7 @@ module rse_centroid #(
   ) u_alloc (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .table_rst_n          (table_rst_n),
     .line_start           (line_start),
     .row                  (row),
     .cent_enable          (cent_enable),

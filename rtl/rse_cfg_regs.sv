@@ -9,6 +9,7 @@ module rse_cfg_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
 
   // register port crossing
@@ -128,7 +129,6 @@ module rse_cfg_regs
       pending <= 1'b0;
       dropped <= 1'b0;
       xfer_ack <= 1'b0;
-      host_tbl_req <= 1'b0;
     end else begin
       if (start)
         pending <= 1'b1;
@@ -145,12 +145,17 @@ module rse_cfg_regs
         xfer_ack <= 1'b1;
       else if (~req_seen)
         xfer_ack <= 1'b0;
-
-      if (pending & table_access & ~host_tbl_req)
-        host_tbl_req <= 1'b1;
-      else if (host_tbl_ack)
-        host_tbl_req <= 1'b0;
     end
+  end
+
+  // The table request reaches the table's pins, so it takes the table port's reset.
+  always_ff @(posedge clk) begin
+    if (!table_rst_n)
+      host_tbl_req <= 1'b0;
+    else if (pending & table_access & ~host_tbl_req)
+      host_tbl_req <= 1'b1;
+    else if (host_tbl_ack)
+      host_tbl_req <= 1'b0;
   end
 
   assign host_tbl_we = access_we;

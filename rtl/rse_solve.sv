@@ -7,6 +7,7 @@
 module rse_solve (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic [12:0] frame_width,
   input  logic [12:0] frame_height,
@@ -642,6 +643,7 @@ module rse_solve (
     .clk             (clk),
     .gated_clk       (gated_clk),
     .rst_n           (rst_n),
+    .table_rst_n     (table_rst_n),
     .start           (phase == P_FINISH),
     .take            (take),
     .post            (post),

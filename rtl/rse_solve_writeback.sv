@@ -6,6 +6,7 @@ module rse_solve_writeback (
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         table_rst_n,
   input  logic         start,
   input  logic         take,
   input  logic         post,
@@ -151,10 +152,17 @@ module rse_solve_writeback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+    end else begin
+      write_pending <= post;
+    end
+  end
+
+  // The enable and direction reach the table's pins, so they take the table port's reset.
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       solve_tbl_en <= 1'b0;
       solve_tbl_we <= 1'b0;
     end else begin
-      write_pending <= post;
       solve_tbl_en <= write_pending | read_issue;
       solve_tbl_we <= write_pending;
     end
