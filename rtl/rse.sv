@@ -118,6 +118,10 @@ module rse (
   logic [63:0] solve_tbl_wmask;
   logic [63:0] tbl_rdata;
   logic        solve_writeback_done;
+  logic        solve_buffer_held;
+  logic [5:0]  solve_buffer_index;
+  logic        solve_job_held;
+  logic [5:0]  solve_job_index;
 
   // solve results
   logic        solve_load;
@@ -274,6 +278,10 @@ module rse (
     .solve_tbl_index      (solve_tbl_index),
     .solve_tbl_wdata      (solve_tbl_wdata),
     .solve_tbl_wmask      (solve_tbl_wmask),
+    .solve_buffer_held    (solve_buffer_held),
+    .solve_buffer_index   (solve_buffer_index),
+    .solve_job_held       (solve_job_held),
+    .solve_job_index      (solve_job_index),
     .tbl_rdata            (tbl_rdata),
     .solve_writeback_done (solve_writeback_done),
     .solve_scan_done      (solve_scan_done)
@@ -304,6 +312,10 @@ module rse (
     .solve_tbl_index      (solve_tbl_index),
     .solve_tbl_wdata      (solve_tbl_wdata),
     .solve_tbl_wmask      (solve_tbl_wmask),
+    .solve_buffer_held    (solve_buffer_held),
+    .solve_buffer_index   (solve_buffer_index),
+    .solve_job_held       (solve_job_held),
+    .solve_job_index      (solve_job_index),
     .tbl_rdata            (tbl_rdata),
     .solve_writeback_done (solve_writeback_done),
     .solve_load           (solve_load),

@@ -1,6 +1,7 @@
 // Star-table port of the centroid unit: the solve first, then the allocator's
 // scan, then the register port. Read data is registered before any logic,
-// because the macro's clock-to-output takes most of a cycle.
+// because the macro's clock-to-output takes most of a cycle. A host write to an
+// entry that the write-back has read and not yet written waits for that write.
 // The registers take the table port's reset, which moves only at clk edges.
 module rse_cent_arbiter (
   input  logic        clk,
@@ -11,6 +12,10 @@ module rse_cent_arbiter (
   input  logic [5:0]  solve_tbl_index,
   input  logic [63:0] solve_tbl_wdata,
   input  logic [63:0] solve_tbl_wmask,
+  input  logic        solve_buffer_held,
+  input  logic [5:0]  solve_buffer_index,
+  input  logic        solve_job_held,
+  input  logic [5:0]  solve_job_index,
   input  logic        scan_request,
   input  logic [5:0]  scan_index,
   input  logic        host_tbl_req,
@@ -31,6 +36,7 @@ module rse_cent_arbiter (
 );
 
   logic       host_grant;
+  logic       held_entry;
   logic       host_sent;
   logic       host_ready;
   logic       host_half;
@@ -40,7 +46,10 @@ module rse_cent_arbiter (
   logic [63:0] host_mask;
 
   assign scan_grant = scan_request & ~solve_tbl_en;
-  assign host_grant = host_tbl_req & ~host_sent & ~host_ready & ~host_tbl_ack & ~solve_tbl_en & ~scan_request;
+  assign held_entry = (solve_buffer_held & (solve_buffer_index == host_tbl_index))
+                    | (solve_job_held & (solve_job_index == host_tbl_index));
+  assign host_grant = host_tbl_req & ~host_sent & ~host_ready & ~host_tbl_ack & ~solve_tbl_en & ~scan_request
+                    & ~(host_tbl_we & held_entry);
   assign host_mask = host_tbl_hi ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // port select

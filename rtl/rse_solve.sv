@@ -29,6 +29,10 @@ module rse_solve (
   output logic [5:0]  solve_tbl_index,
   output logic [63:0] solve_tbl_wdata,
   output logic [63:0] solve_tbl_wmask,
+  output logic        solve_buffer_held,
+  output logic [5:0]  solve_buffer_index,
+  output logic        solve_job_held,
+  output logic [5:0]  solve_job_index,
   input  logic [63:0] tbl_rdata,
   output logic        solve_writeback_done,
   output logic        solve_load,
@@ -660,7 +664,11 @@ module rse_solve (
     .solve_tbl_we    (solve_tbl_we),
     .solve_tbl_index (solve_tbl_index),
     .solve_tbl_wdata (solve_tbl_wdata),
-    .solve_tbl_wmask (solve_tbl_wmask)
+    .solve_tbl_wmask (solve_tbl_wmask),
+    .buffer_held     (solve_buffer_held),
+    .buffer_index    (solve_buffer_index),
+    .job_held        (solve_job_held),
+    .job_index       (solve_job_index)
   );
 
 endmodule

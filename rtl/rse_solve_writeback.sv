@@ -23,7 +23,11 @@ module rse_solve_writeback (
   output logic         solve_tbl_we,
   output logic [5:0]   solve_tbl_index,
   output logic [63:0]  solve_tbl_wdata,
-  output logic [63:0]  solve_tbl_wmask
+  output logic [63:0]  solve_tbl_wmask,
+  output logic         buffer_held,
+  output logic [5:0]   buffer_index,
+  output logic         job_held,
+  output logic [5:0]   job_index
 );
 
   typedef enum logic [1:0] {
@@ -77,7 +81,6 @@ module rse_solve_writeback (
   // The table's clock-to-output leaves no room for logic, so the read word is registered as it
   // arrives and only then decoded.
   logic [5:0] entry_index;
-  logic [5:0] job_index;
 
   always_ff @(posedge gated_clk) begin
     if (state == ARRIVING) begin
@@ -165,6 +168,21 @@ module rse_solve_writeback (
     end else begin
       solve_tbl_en <= write_pending | read_issue;
       solve_tbl_we <= write_pending;
+    end
+  end
+
+  // Entries held between their read and their masked write. The read entry is held from the
+  // read until it is taken or found not VALID, and the taken one until its write is issued.
+  // The arbiter refuses host writes to both, so a host write lands after the masked write.
+  assign buffer_index = entry_index;
+
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      buffer_held <= 1'b0;
+      job_held <= 1'b0;
+    end else begin
+      buffer_held <= read_issue | (buffer_held & ~buffer_free);
+      job_held <= take | (job_held & ~write_pending);
     end
   end
 
