@@ -15,11 +15,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Register port crossings
-# The request, acknowledge and interrupt levels cross into two-flop synchronizers, and the
-# four-phase handshake holds each bundle stable for at least two cycles of the side that reads it.
-# We bound every path between the clocks to 8.333 ns, one core period at 120 MHz, so a bundle
-# always settles before the request or acknowledge that it travels with is seen. The bound stays
-# at 8.333 ns for the 140 MHz grade, since the handshake, not the period, sets it.
+# The request, acknowledge and interrupt levels, and the core's ready level and its echo, cross
+# into two-flop synchronizers, and the four-phase handshake holds each bundle stable for at least
+# two cycles of the side that reads it. We bound every path between the clocks to 8.333 ns, one
+# core period at 120 MHz, so a bundle always settles before the request or acknowledge that it
+# travels with is seen. The bound stays at 8.333 ns for the 140 MHz grade, since the handshake,
+# not the period, sets it. It also keeps the echo, which rises at least one cfg_clk period after
+# the request of a finished transfer falls, from reaching the core before that request does.
 set crossing_bound 8.333
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks cfg_clk]

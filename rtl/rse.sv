@@ -64,6 +64,8 @@ module rse (
   logic [31:0] xfer_wdata;
   logic        xfer_ack;
   logic [31:0] xfer_rdata;
+  logic        xfer_ready;
+  logic        xfer_echo;
   logic        irq_level;
 
   // settings
@@ -161,6 +163,8 @@ module rse (
     .xfer_wdata (xfer_wdata),
     .xfer_ack   (xfer_ack),
     .xfer_rdata (xfer_rdata),
+    .xfer_ready (xfer_ready),
+    .xfer_echo  (xfer_echo),
     .irq_level  (irq_level)
   );
 
@@ -174,6 +178,8 @@ module rse (
     .xfer_wdata         (xfer_wdata),
     .xfer_ack           (xfer_ack),
     .xfer_rdata         (xfer_rdata),
+    .xfer_ready         (xfer_ready),
+    .xfer_echo          (xfer_echo),
     .irq_level          (irq_level),
     .cent_enable        (cent_enable),
     .warp_enable        (warp_enable),

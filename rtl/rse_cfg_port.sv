@@ -2,7 +2,8 @@
 // We register the host's request, then hold a request level and its bundle (direction, address,
 // write data) for the core until the core's acknowledge returns through a synchronizer. The
 // bundle flip-flops have no reset, so a port reset never changes a bundle that the core may still
-// be sampling, and they load only when a transfer starts.
+// be sampling, and they load only when a transfer starts. The core's ready level comes back
+// through its own synchronizer as an echo, which the core waits for after a core reset.
 module rse_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -22,6 +23,8 @@ module rse_cfg_port (
   output logic [31:0] xfer_wdata,
   input  logic        xfer_ack,
   input  logic [31:0] xfer_rdata,
+  input  logic        xfer_ready,
+  output logic        xfer_echo,
   input  logic        irq_level
 );
 
@@ -63,9 +66,11 @@ module rse_cfg_port (
       xfer_req <= 1'b0;
       cfg_ack <= 1'b0;
     end else begin
+      // The request falls as soon as the acknowledge is seen, so that a core reset after this
+      // point finds no request of a finished transfer.
       if (start)
         xfer_req <= 1'b1;
-      else if (finish)
+      else if (done)
         xfer_req <= 1'b0;
 
       if (done)
@@ -105,6 +110,16 @@ module rse_cfg_port (
     else
       cfg_rdata <= xfer_rdata;
   end
+
+  // Ready echo
+  // After a core reset the echo rises at least one cycle after the request of a transfer whose
+  // acknowledge u_ack_sync had already taken has fallen.
+  rse_sync u_ready_sync (
+    .clk   (cfg_clk),
+    .rst_n (cfg_rst_n),
+    .d     (xfer_ready),
+    .q     (xfer_echo)
+  );
 
   // interrupt level
   rse_sync u_irq_sync (

@@ -3,7 +3,9 @@
 // perform the access in the next cycle, or hand a star-table access to the centroid unit and wait
 // for its acknowledge. The acknowledge goes back only if the request stayed high throughout, so an
 // access left behind by a port reset completes without acknowledging a later request. Read data
-// is held in flip-flops without reset until the next read.
+// is held in flip-flops without reset until the next read. After a core reset we take requests
+// only once a ready level has made a round trip through the port, by which time the port has
+// dropped the request of any transfer whose acknowledge it had already taken.
 module rse_cfg_regs
   import rse_pkg::*;
 (
@@ -18,6 +20,8 @@ module rse_cfg_regs
   input  logic [31:0] xfer_wdata,
   output logic        xfer_ack,
   output logic [31:0] xfer_rdata,
+  output logic        xfer_ready,
+  input  logic        xfer_echo,
   output logic        irq_level,
 
   // settings
@@ -84,6 +88,8 @@ module rse_cfg_regs
 );
 
   logic        req_seen;
+  logic        echo_seen;
+  logic        accepting;
   logic        start;
   logic        pending;
   logic        dropped;
@@ -103,7 +109,34 @@ module rse_cfg_regs
     .q     (req_seen)
   );
 
-  assign start = req_seen & ~xfer_ack & ~pending;
+  // Ready round trip after a core reset
+  // The echo synchronizer resets to 1, so xfer_ready rises only after a real low of the echo, and
+  // accesses start only once the echo has risen again. The port drops the request of a transfer
+  // whose acknowledge it took before the reset at least a cfg_clk period before the echo rises,
+  // so that request is seen low first. accepting then stays set, so the echo's fall in a port
+  // reset never holds back a request that has already entered u_req_sync.
+  rse_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_echo_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (xfer_echo),
+    .q     (echo_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xfer_ready <= 1'b0;
+      accepting <= 1'b0;
+    end else begin
+      if (!echo_seen)
+        xfer_ready <= 1'b1;
+      if (xfer_ready & echo_seen)
+        accepting <= 1'b1;
+    end
+  end
+
+  assign start = req_seen & accepting & ~xfer_ack & ~pending;
   assign table_access = access_addr[7];
   assign register_step = pending & ~table_access;
   assign complete = register_step | host_tbl_ack;
