@@ -3,7 +3,8 @@
 // cofactors, the determinant and each numerator in turn. A numerator is checked against its
 // format's limit times the determinant and then divided, and the six coefficients are loaded
 // together only if every check passed. The same multiply-accumulate then predicts every VALID
-// star with the transform in force, x and y at once in the two fields of one word.
+// star with the transform that the solve leaves in COEF, x and y at once in the two fields of
+// one word.
 module rse_solve (
   input  logic        clk,
   input  logic        rst_n,
@@ -372,8 +373,8 @@ module rse_solve (
         end
       end
 
-      // The scanner's first entry arrives four cycles after FINISH, by which time the register
-      // file shows the loaded coefficients, so the first preload already sees them.
+      // The scanner's first entry arrives four cycles after FINISH, by which time the transform
+      // of the write-back is held, so the first preload already sees it.
       P_FINISH: begin
         phase_next = P_WBWAIT;
         unit_next = U_WB;
@@ -455,6 +456,8 @@ module rse_solve (
   end
 
   // status and load
+  logic transform_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       solve_few <= 1'b0;
@@ -463,6 +466,7 @@ module rse_solve (
       solve_status_valid <= 1'b0;
       solve_load <= 1'b0;
       solve_writeback_done <= 1'b0;
+      transform_take <= 1'b0;
     end else begin
       if (phase == P_START) begin
         solve_few <= (sum_n < 7'd3);
@@ -478,6 +482,7 @@ module rse_solve (
       solve_status_valid <= (phase == P_FINISH);
       solve_load <= (phase == P_FINISH) & ~solve_few & ~solve_singular & ~solve_range;
       solve_writeback_done <= (phase == P_WBDONE);
+      transform_take <= solve_status_valid;
     end
   end
 
@@ -524,17 +529,36 @@ module rse_solve (
   logic [100:0] pack_v;
   logic [100:0] pack_offset;
 
-  // A negative low field borrows one from the high field, so the high field is taken one lower.
-  // The registered copy follows a coefficient load within a cycle, well before the first entry
-  // arrives from the table.
-  always_ff @(posedge gated_clk) begin
+  // transform of the write-back
+  logic [23:0] transform_a;
+  logic [23:0] transform_b;
+  logic [29:0] transform_c;
+  logic [29:0] transform_f;
+  logic        transform_clk;
+
+  rse_clock_gate u_transform_gate (
+    .clk         (clk),
+    .enable      (transform_take),
+    .test_enable (scan_en),
+    .gclk        (transform_clk)
+  );
+
+  // We copy COEF once, in the cycle after the solve loads or keeps it, because the host can write
+  // COEF during the write-back. By then the register file has settled a host write in the load
+  // cycle in favour of the solve. A negative low field borrows one from the high field, so the
+  // high field is taken one lower.
+  always_ff @(posedge transform_clk) begin
+    transform_a <= coef_a;
+    transform_b <= coef_b;
+    transform_c <= coef_c;
+    transform_f <= coef_f;
     high_a <= {coef_d[23], coef_d} - {24'd0, coef_a[23]};
     high_b <= {coef_e[23], coef_e} - {24'd0, coef_b[23]};
   end
 
-  assign pack_u = {{24{high_a[24]}}, high_a, {28{coef_a[23]}}, coef_a};
-  assign pack_v = {{24{high_b[24]}}, high_b, {28{coef_b[23]}}, coef_b};
-  assign pack_offset = {{9{coef_f[29]}}, coef_f, 10'd0, ~coef_c[29], {11{coef_c[29]}}, coef_c, 10'd0};
+  assign pack_u = {{24{high_a[24]}}, high_a, {28{transform_a[23]}}, transform_a};
+  assign pack_v = {{24{high_b[24]}}, high_b, {28{transform_b[23]}}, transform_b};
+  assign pack_offset = {{9{transform_f[29]}}, transform_f, 10'd0, ~transform_c[29], {11{transform_c[29]}}, transform_c, 10'd0};
 
   // operand selection
   logic [100:0] multiplicand;
