@@ -60,7 +60,7 @@ module rse_cent_alloc #(
       solve_scan_done <= finish & after_writeback;
       if (start) begin
         busy <= 1'b1;
-        after_writeback <= solve_writeback_done;
+        after_writeback <= (after_writeback & ~finish) | solve_writeback_done;
         target <= row0_start ? 13'd0 : {1'b0, row} + 13'd1;
         issued <= '0;
         read_sent <= 1'b0;
