@@ -58,7 +58,7 @@ module rse_cent_alloc #(
       enable_q <= cent_enable;
       solve_scan_done <= finish & after_writeback;
       if (start) begin
-        after_writeback <= solve_writeback_done;
+        after_writeback <= (after_writeback & ~finish) | solve_writeback_done;
         target <= row0_start ? 13'd0 : {1'b0, row} + 13'd1;
         read_sent <= 1'b0;
         read_ready <= 1'b0;
