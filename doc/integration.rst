@@ -338,7 +338,7 @@ the block's registers, as the sign-off timer defines them, and not from the cloc
 budget is the time that the chip's logic may take after that clock edge to deliver the signal at
 the pin. An output budget is the time left to the receiving logic after the block's output has
 settled at the pin. Every minimum is 0 ns, so an input must not change before the clock edge, and
-an output does not change before it.
+an output does not change before it except at the assertion of a reset (see `Resets`_).
 
 .. list-table::
    :header-rows: 1
@@ -583,10 +583,12 @@ The lengths count cycles of a running clock, so both clocks must run while their
 There is no required order. Either reset may be asserted alone, also in the middle of traffic, and
 the two may be released in either order. No port accepts a transfer while the logic behind it is in
 reset. During a core reset ``tile_ready``, ``rec_in_ready`` and ``rec_out_valid`` are low and no
-register transfer is acknowledged. A core reset also clears ``CTRL``, so the host sets ``WARP_EN``
-again and the frame store starts the warp frame from tile 0. What each reset does to a transfer in
-progress, and what happens in the first cycle after a release, is given in the Naktong-RSE
-interface, section Resets.
+register transfer is acknowledged, and during a register port reset ``cfg_ack``, ``cfg_rdata`` and
+``cfg_irq`` are low. At the assertion of its domain's reset, each of these outputs falls at once and
+not at a clock edge, so logic that samples them and is not reset with the block treats that change
+as asynchronous. A core reset also clears ``CTRL``, so the host sets ``WARP_EN`` again and the frame
+store starts the warp frame from tile 0. What each reset does to a transfer in progress, and what
+happens in the first cycle after a release, is given in the Naktong-RSE interface, section Resets.
 
 Scan
 ----

@@ -190,9 +190,10 @@ For a read it takes ``cfg_rdata`` while ``cfg_ack`` is high. ``cfg_rdata`` chang
 for ``cfg_ack`` to fall before it starts the next transfer. The block raises ``cfg_ack`` only after
 the access has been performed in the core domain, and drops it after ``cfg_req`` has fallen.
 
-A transfer takes about four ``cfg_clk`` cycles in each direction because the request and the
-acknowledge each cross a two-flop synchronizer. An access to the star table can take longer,
-because it waits for a free cycle of the table (see `Conflicts`_).
+``cfg_ack`` rises at most 8 ``cfg_clk`` cycles after ``cfg_req`` and falls at most 3 cycles after
+``cfg_req`` falls, because the request and the acknowledge each cross a two-flop synchronizer. A
+star table access can take up to 22 cycles more, because it waits for a free cycle of the table
+(see `Conflicts`_).
 
 Registers
 ---------
@@ -220,7 +221,8 @@ read 0.
      - ``STATUS``
      - RO, write 1 to clear
      - [0] ``SOLVE_DONE``, [1] ``SOLVE_FEW``, [2] ``SOLVE_SINGULAR``, [3] ``SOLVE_RANGE``,
-       [4] ``STAR_SKIP``, [5] ``WARP_CLAMP``, [6] ``WARP_FRAME``. Every bit is sticky. Reset 0.
+       [4] ``STAR_SKIP``, [5] ``WARP_CLAMP``, [6] ``WARP_FRAME``, set when the last record of a warp
+       frame has left on ``rec_out``. Every bit is sticky. Reset 0.
    * - 0x03
      - ``IRQ_EN``
      - RW
@@ -228,7 +230,8 @@ read 0.
    * - 0x04
      - ``FRAME_SIZE``
      - RW
-     - [12:0] ``WIDTH``, [28:16] ``HEIGHT``, in pixels. Reset 4096 by 4096 (0x1000_1000).
+     - [12:0] ``WIDTH``, [28:16] ``HEIGHT``, in pixels. ``WIDTH`` and ``HEIGHT`` are 16 to 4,096,
+       and multiples of 32 for the warp. Reset 4096 by 4096 (0x1000_1000).
    * - 0x05
      - ``BACKGROUND``
      - RW
@@ -305,6 +308,10 @@ read 0.
 A status event in the same cycle as a write that clears its ``STATUS`` bit leaves the bit set.
 A counter cleared in the same cycle as an event reads 1.
 
+``FRAME_SIZE`` is not written from a frame's last pixel until ``SOLVE_DONE``, because the
+write-back reads it. A ``BACKGROUND`` write during a frame applies from one pixel on, and a
+``CLIP_K2`` write during a warp frame from one record on, in stream order.
+
 The ``SUM`` registers hold the exact sums of the last solved frame. They are latched when the solve
 starts and are 0 after reset.
 
@@ -342,10 +349,11 @@ from the top, 11 beats to a row. Beat k of a row holds columns 4k to 4k+3, with 
 ``tile_data[15:0]`` and column 4k+3 in ``tile_data[63:48]``.
 
 Tiles are 32 by 32 output pixels and come in raster order of the output frame, which has the size
-of ``FRAME_SIZE``. Width and height are multiples of 32 for the warp. When ``WARP_EN`` is set, the
-next tile is tile 0 of a frame, and after the frame's last tile the next one is tile 0 of the next
-frame. ``WARP_EN`` and ``FRAME_SIZE`` are changed only between warp frames. The tile stream is
-not accepted while ``WARP_EN`` is 0.
+of ``FRAME_SIZE``. When ``WARP_EN`` is set, the next tile is tile 0 of a frame, and after the
+frame's last tile the next one is tile 0 of the next frame. ``WARP_EN`` and ``FRAME_SIZE`` are
+changed only between warp frames, that is, after the last beat of a frame's last tile has been
+accepted and before the header of the next frame's first tile is offered. The tile stream is not
+accepted while ``WARP_EN`` is 0.
 
 The working set of the transform is copied from ``COEF`` at the rising edge that accepts the header
 beat of a frame's tile 0. It is used for every pixel of that frame and can be read in ``WARP_A`` to
@@ -356,8 +364,9 @@ Record streams
 --------------
 
 Records arrive on ``rec_in`` in output pixel order, that is by tile and then in raster order within
-the tile, and leave on ``rec_out`` in the same order, one for each output pixel. The frame store
-writes each record back to the address it read it from.
+the tile, and leave on ``rec_out`` in the same order, one for each output pixel. ``rec_in`` takes
+records whatever ``WARP_EN`` is, and they wait for their tile. The frame store writes each record
+back to the address it read it from.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +435,9 @@ cycles.
        A transfer whose request has already entered the core's synchronizer is completed in the
        core with its own address and data. Otherwise it is not performed. A write that meets this
        reset is therefore performed completely or not at all. After the release the port starts no
-       new transfer until the core's acknowledge has fallen.
+       new transfer until the core's acknowledge has fallen. A request that is still high after the
+       release then starts a new transfer, so an access held through the reset is performed once or
+       twice and completes.
    * - Both
      - Both of the above.
    * - First cycle after a reset
@@ -441,6 +452,9 @@ allocator's scan and the register port. A register access waits for a free cycle
 ``cfg_ack``. A register write to an entry and the write-back of the same entry, or the allocator's
 read of the same entry, land in either order, so the order is free. To get a defined outcome the
 host writes the table while ``CENT_EN`` is 0, or between ``SOLVE_DONE`` and the next frame.
+Windows on row 0 are staged before ``SOLVE_DONE`` from the table as the write-back left it, so a
+later change to an entry whose window starts on row 0, before or after the change, reaches the next
+frame only if ``CENT_EN`` is then cleared and set again, at least 100 cycles before the frame.
 
 When the host writes ``COEF`` in the same cycle as the solve loads a new transform, the solve's
 value is kept. The write-back of a solve uses the transform that the solve leaves in ``COEF``.

@@ -52,8 +52,8 @@ Centroid unit
 
 The pixel stream is registered at the west edge. Each pixel is background-subtracted,
 ``w = max(p - B, 0)``, and broadcast to the window slots through a register tree with one copy for
-every two slots. Row and column counters follow the frame and line marks as described in the
-interface.
+every two slots. Rows and columns come from the frame and line marks alone, as described in the
+interface. ``FRAME_SIZE`` bounds only the write-back's prediction and the warp.
 
 There are ``SLOTS`` window slots, set to 6 in ``rtl/rse_pkg.sv``. The plan had 8 and the
 requirements accept 6 to 12. The first synthesis counted about 1,300 cells a slot and a total far
@@ -87,12 +87,13 @@ the divider or on line blanking.
 - The scan for row R+1 starts at the first pixel of row R. It reads entries 0 to 63 in order, and
   every entry with ``VALID`` and ``ACTIVE`` set and ``Y0 = R+1`` takes the lowest-numbered slot that
   is free for row R+1. A slot is free for row R+1 when it is neither open nor staged, or when its
-  open window's last row is R. The staged windows open at the first pixel of row R+1.
+  open window's last row is R and no star has been staged into it in this scan. The staged windows
+  open at the first pixel of row R+1.
 - A star that finds no free slot is skipped. It adds one to ``SKIP_COUNT`` and sets
   ``STATUS.STAR_SKIP``.
 - Windows that start on row 0 are staged by a row-0 scan, which reads the table in the same way
-  with every slot free. It runs when ``CENT_EN`` is set and after the solve's write-back, so the
-  first frame after enabling the unit measures its top stars too.
+  with every slot free. It runs when ``CENT_EN`` changes from 0 to 1 and after the solve's
+  write-back, so the first frame after enabling the unit measures its top stars too.
 
 Counting a slot whose window ends on row R as free for row R+1 lets six slots serve six windows on
 rows 0 to 15 and six more on rows 16 to 31. The scan reads 64 entries plus the SRAM latency,
@@ -161,7 +162,8 @@ The entry's ``X0``, ``Y0`` and ``ACTIVE`` are written under the SRAM's bit mask,
 and ``VALID`` are untouched. A star predicted outside the frame is not measured in the next frame,
 because a clamped window would hold no star and would give a false centroid. It is still predicted
 after every solve, so it returns once the transform brings it back into the frame. The row-0 scan
-follows, and ``STATUS.SOLVE_DONE`` is set when it ends.
+follows, and ``STATUS.SOLVE_DONE`` is set when it ends. Clearing ``CENT_EN`` does not stop the
+write-back, the row-0 scan or ``SOLVE_DONE`` of a frame that has ended.
 
 Timing
 ~~~~~~
@@ -339,6 +341,14 @@ one side therefore never changes a bundle that the other side is still sampling,
 whose request or acknowledge has entered the other side's synchronizer completes with its own
 bundle. The register file lives in the ``clk`` domain. The interrupt level is formed there and
 crosses into ``cfg_clk`` through a two-flop synchronizer.
+
+A star table access takes four ``clk`` cycles more than a register access, plus its wait for a
+cycle in which neither the write-back nor the allocator's scan uses the table. The longest waits
+are a scan of 64 reads (a line scan, which leaves 16 of every 80 cycles free at the shortest line
+period, or the row-0 scan after the write-back) and a write to the entry that the write-back holds
+from its read to its masked write, up to 18 cycles. Taken together these give 4 + 64 + 18 = 86
+``clk`` cycles, or 717 ns at 120 MHz, which delay ``cfg_ack`` by at most 22 ``cfg_clk`` cycles. At
+140 MHz they take 614 ns, or at most 19 cycles, so the interface's bound of 22 holds at both clocks.
 
 .. list-table::
    :header-rows: 1
