@@ -82,7 +82,10 @@
       "+test=solve_degenerate",
       "+test=regs",
       "+test=warp_edges",
-      "+test=limits"
+      "+test=limits",
+      "+test=writeback_coef",
+      "+test=writeback_host",
+      "+test=solve_done_restart"
     ]
   },
   "spec": "doc/spec.rst",
