@@ -83,7 +83,8 @@
       "+test=solve_degenerate",
       "+test=regs",
       "+test=warp_edges",
-      "+test=limits"
+      "+test=limits",
+      "+test=writeback_conflicts"
     ]
   },
   "spec": "doc/spec.rst",
