@@ -427,3 +427,120 @@ the crossing and reset bounds, and the 120 MHz configuration on a layout closed 
        bound, and each rank is judged by its slack. The specification's "SRAM clock lead" uses the
        enables' setup of up to 0.85 ns.
      - Each rank's placed slack in runs 29 and 31 (``make check-placed-balance``).
+
+After release 1.4
+-----------------
+
+Five faults of release 1.4's RTL, each shown by a failing case, changed the register port, the
+star table's port, the write-back and the allocator (H1 to H5). The changes were then reviewed
+once by reading, against the requirements, the interface and the changed RTL, by working cases
+through them edge by edge: the release of a minimum core reset at each phase of a register
+transfer, both resets together released in either order, a second core reset during the ready
+round trip, a test-mode reset pulse with ``clk`` stopped, the held entry against host reads and
+writes, host ``COEF`` writes in and after the solve's load-or-keep cycle, and ``CENT_EN`` set again
+during the write-back and in the last cycle of the row-0 scan after it. Three findings are open
+(H6 to H8).
+
+Checked and found sound: the transform copy, taken at the edge after the load-or-keep cycle and
+before the first entry reaches the multiply-accumulate; the ready handshake under both resets in
+either order (the port's echo stays low while the port is in reset, and the core's ready level
+while the core is), under a port reset alone once ``accepting`` is set, and under a second core
+reset during the round trip, since the core waits for the echo to fall before it raises its ready
+level again; a register access in the first cycle after a core reset, which needs the ready round
+trip of several ``cfg_clk`` periods before it can reach the table port, whose reset ends two
+``clk`` edges after the core's; the hold, which covers every cycle from the read's issue to the
+masked write's issue (a host write granted in the read's own issue cycle lands before the read);
+the host's table wait with ``CENT_EN`` set again during the write-back, which begins at least one
+register transfer after that scan starts and stays within the 86 cycles of the specification's
+bound; and ``SOLVE_DONE``, set once when the restart falls in the scan's last cycle or together
+with the end of the write-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The write-back formed its operands from the live ``COEF`` for every entry, so a host
+       ``COEF`` write during its roughly 700 cycles predicted the later entries with another
+       transform, and a transform kept after ``SOLVE_FEW`` was replaced part way through the table.
+     - moderate
+     - ``COEF`` is copied once at the edge after the solve's load-or-keep cycle
+       (``u_transform_gate``) and held for the whole write-back. The solve's cycle count is
+       unchanged.
+     - ``writeback_coef``
+   * - H2
+     - The port held its request until the host dropped ``cfg_req``, so a core reset just after
+       the core had acknowledged a write of ``CTRL``, ``CLIP_K2`` or ``COEF`` performed the write
+       again and the register read back the written value instead of its reset value. Dropping the
+       request at the acknowledge alone leaves the case open: after a 4-cycle reset the core leaves
+       reset before the port's request has fallen.
+     - serious
+     - The port drops its request when it takes the acknowledge. After a core reset the core takes
+       requests only once its ready level has gone to ``cfg_clk`` and back (``u_ready_sync``,
+       ``u_echo_sync``), and the crossing bound of 8.333 ns, below one ``cfg_clk`` period, makes
+       the request's fall arrive before the echo's rise.
+     - ``reset_after_ack``
+   * - H3
+     - A core reset during a masked write of the write-back, or behind a waiting host write, cleared
+       the table port's enable, direction and requests at any point of the cycle, also inside the
+       macro's hold window, so the address, mask or data could move under a write already begun
+       and corrupt an entry that the interface keeps through both resets.
+     - serious
+     - ``u_table_reset`` samples the core reset in two ``clk`` flip-flops without clear, and the
+       registers that reach the macro's pins take it as a synchronous reset, so the pins move only
+       after ``clk`` edges.
+     - ``table_reset``
+   * - H4
+     - A ``STAR_HI`` write that cleared ``VALID`` between the write-back's read of the entry and
+       its masked write left the host's ``VALID`` with the write-back's origin and ``ACTIVE``,
+       which neither order of the two accesses gives.
+     - moderate
+     - The write-back reports the entry that it holds from its read until its masked write is
+       issued, and the arbiter grants no host write to it. Host reads are not held.
+     - ``writeback_host``
+   * - H5
+     - ``CENT_EN`` cleared and set again during the row-0 scan after the write-back restarted the
+       scan without its write-back flag, so ``SOLVE_DONE`` was never set for that frame.
+     - moderate
+     - A restart keeps the flag, unless the scan that it replaces finishes in the same cycle and
+       sets ``SOLVE_DONE`` itself.
+     - ``solve_done_restart``
+   * - H6
+     - A test-mode core reset pulse with ``clk`` stopped, between the write-back's take of entry k
+       and the issue of its masked write, clears ``write_pending`` but not ``job_held``, which
+       only a masked write or ``table_rst_n`` clears. A later host write to entry k is never
+       granted, so ``cfg_ack`` does not rise until the next write-back's first masked write or a
+       core reset with ``clk`` running.
+     - moderate
+     - Open. The hold and the scan's request need a clear from state that the core reset clears
+       (the solve's idle phase, the scan's own sequence), or the integration notes need a core
+       reset with ``clk`` running after test mode.
+     - None. Seed 2 of ``writeback_reset_sweep`` rewrites only the entries written before the
+       pulse, so it never writes entry k.
+   * - H7
+     - A test-mode core reset pulse with ``clk`` stopped during an allocator scan keeps ``busy``
+       and ``issued``, so the scan reads the rest of the table against the target row, which the
+       pulse has reset to 0. With eight ``VALID`` and ``ACTIVE`` entries on row 0 at 56 to 63 and
+       the pulse at entry 10, six are staged into the cleared slots with ``CENT_EN`` at 0 and two
+       find no slot, so ``STATUS`` reads ``STAR_SKIP`` and ``SKIP_COUNT`` reads 2 after the reset.
+     - minor
+     - Open, with H6.
+     - None.
+   * - H8
+     - A core reset whose clear reaches the solve's ``phase`` before the edge that would issue a
+       masked write of entry k, closing the datapath clock gate, and reaches ``write_pending``
+       after it: ``solve_tbl_en`` and ``solve_tbl_we`` are set while ``solve_tbl_index`` and the
+       write data keep the entry read last (entry k+1 when it follows in the table) and the origin
+       of the previous masked write, so that entry takes another entry's ``X0``, ``Y0`` and
+       ``ACTIVE``. The window is the spread of the clear's arrival at these flip-flops.
+     - moderate
+     - Open. The masked write's enable, index and data need one decision that the core reset does
+       not clear between the edges, with a clock gate enable from the same decision. The
+       specification states the hazard (Register port and clocks, Resets).
+     - None. An RTL simulation clears every flip-flop at the same instant, so it cannot show the
+       case.

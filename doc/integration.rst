@@ -219,10 +219,11 @@ Clocks
      - 40 ns (25 MHz)
      - Both clocks shift at the same rate, with ``scan_en`` and ``test_mode`` high.
 
-``clk`` and ``cfg_clk`` are unrelated. Every crossing between them is inside the block: the
-register port's request, acknowledge and interrupt pass two-flop synchronizers, and each port
-belongs to a single clock, as the pin table shows. The timing models hold no arc between the two
-clocks, so the chip may declare them asynchronous and needs no other exception for this block.
+``clk`` and ``cfg_clk`` are unrelated. Every crossing between them is inside the block: the register
+port's request, acknowledge and interrupt, and the core's ready level and its echo, pass two-flop
+synchronizers, and each port belongs to a single clock, as the pin table shows. The timing models
+hold no arc between the two clocks, so the chip may declare them asynchronous and needs no other
+exception for this block.
 
 The block is closed with a setup uncertainty of 250 ps and a hold uncertainty of 50 ps on every
 clock, and with a 5% early and late derate on cells and nets. Jitter of the clocks delivered by the
@@ -580,8 +581,11 @@ in their own clock. The chip can drive them from an unsynchronized source.
      - 4 ``cfg_clk`` cycles, both held low throughout
 
 The lengths count cycles of a running clock, so both clocks must run while their resets are low.
-There is no required order. Either reset may be asserted alone, also in the middle of traffic, and
-the two may be released in either order. No port accepts a transfer while the logic behind it is in
+After a core reset the block takes a register transfer only once a ready level has crossed to
+``cfg_clk`` and back, so register transfers resume only while both clocks run. This holds also
+after a reset pulse given in test mode with ``clk`` stopped. There is no required order. Either
+reset may be asserted alone, also in the middle of traffic, and the two may be released in either
+order. No port accepts a transfer while the logic behind it is in
 reset. During a core reset ``tile_ready``, ``rec_in_ready`` and ``rec_out_valid`` are low and no
 register transfer is acknowledged, and during a register port reset ``cfg_ack``, ``cfg_rdata`` and
 ``cfg_irq`` are low. At the assertion of its domain's reset, each of these outputs falls at once and
@@ -613,11 +617,14 @@ west edge. Every flip-flop shifts on the rising edge of its clock.
      - 83 flip-flops
 
 The lengths and order follow each run's stitching. At the 25 MHz shift rate one load of the longest
-chain takes 1,060 cycles, or 42.4 us.
+chain takes 1,060 cycles, or 42.4 us. Chain 8 holds every ``cfg_clk`` flip-flop, and the RTL has 85
+of them, two more than run 25 stitched, for the register port's ready synchronizer.
 
 In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` high. ``scan_en``
 selects the scan input of every flip-flop and opens every clock gate through its test enable.
-``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flip-flops directly.
+``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flip-flops directly,
+except the star table port's registers. Their reset follows the core reset at ``clk`` edges, so a
+reset pulse with ``clk`` stopped does not clear them.
 The constraints cover the functional mode and scan shift. A capture cycle, with ``scan_en`` low and
 ``test_mode`` high, is not a mode of its own in them.
 
@@ -674,7 +681,10 @@ The block holds five kit SRAMs, each behind a wrapper of its own. The star table
 The SRAMs are on no scan chain and their BIST is not brought out, so the chip has no direct test
 access to them. The star table can be written and read back through the register port
 (``STAR_LO`` and ``STAR_HI``), and the banks can be exercised only through the tile stream and the
-warp. The SRAMs' contents are undefined after power-up and are kept through both resets.
+warp. The SRAMs' contents are undefined after power-up. The star table keeps its contents through
+both resets, apart from one open timing hazard of the core reset (Naktong-RSE specification,
+section Register port and clocks). The window banks' contents are not kept through a core reset,
+and the warp loads them again before use.
 
 Hand-off views
 --------------

@@ -156,7 +156,9 @@ stage directly.
      - in
      - 1
      -
-     - Bypasses both reset synchronizers, so the reset ports drive the resets directly.
+     - Bypasses both reset synchronizers, so the reset ports drive the resets directly. The star
+       table port's reset still follows the core reset at ``clk`` edges (see the specification,
+       section Register port and clocks).
    * - ``scan_in``
      - in
      - 9
@@ -220,7 +222,8 @@ read 0.
    * - 0x02
      - ``STATUS``
      - RO, write 1 to clear
-     - [0] ``SOLVE_DONE``, [1] ``SOLVE_FEW``, [2] ``SOLVE_SINGULAR``, [3] ``SOLVE_RANGE``,
+     - [0] ``SOLVE_DONE``, set once for each window write-back of the solve, when the row-0 scan
+       after it ends, [1] ``SOLVE_FEW``, [2] ``SOLVE_SINGULAR``, [3] ``SOLVE_RANGE``,
        [4] ``STAR_SKIP``, [5] ``WARP_CLAMP``, [6] ``WARP_FRAME``, set when the last record of a warp
        frame has left on ``rec_out``. Every bit is sticky. Reset 0.
    * - 0x03
@@ -421,15 +424,18 @@ cycles.
      - Outcome
    * - ``rst_n`` alone
      - The core domain returns to idle. Registers take their reset values, the warp and stack
-       pipeline, its skid buffers and its output stage are emptied, centroid windows are closed
-       and the solve stops. ``tile_ready``, ``rec_in_ready`` and ``rec_out_valid`` are low and
-       pixels are ignored from the assertion until the reset has been released. SRAM contents are
-       kept. The register port side is not touched. A transfer whose acknowledge had already
-       entered the register port's synchronizer completes with the data read before the reset.
-       Otherwise a transfer whose ``cfg_req`` is still high when the reset ends is performed after
-       the reset (a second time, if it had been performed before), with its own address and data,
-       and a read returns the value after the reset. No transfer is acknowledged while the core is
-       in reset.
+       pipeline, its skid buffers and its output stage are emptied, centroid windows are closed and
+       the solve stops. ``tile_ready``, ``rec_in_ready`` and ``rec_out_valid`` are low and pixels
+       are ignored from the assertion until the reset has been released. The star table keeps its
+       contents, apart from one open timing hazard that the specification gives under Register port
+       and clocks. The window banks' contents are not kept, and the warp loads them again before
+       they are used. The register port side is not touched. A transfer whose acknowledge had
+       already entered the register port's synchronizer completes with the data read before the
+       reset and is not performed again. Otherwise a transfer whose ``cfg_req`` is still high when
+       the reset ends is performed after the reset (a second time, if it had been performed before),
+       with its own address and data, and a read returns the value after the reset. No transfer is
+       acknowledged while the core is in reset, and the first one after it is acknowledged at most
+       13 ``cfg_clk`` cycles after the release.
    * - ``cfg_rst_n`` alone
      - The register port side returns to idle with ``cfg_ack``, ``cfg_rdata`` and ``cfg_irq`` low.
        A transfer whose request has already entered the core's synchronizer is completed in the
@@ -449,15 +455,27 @@ Conflicts
 
 The star table has one port and is shared in this order of priority: the solve's write-back, the
 allocator's scan and the register port. A register access waits for a free cycle, which delays
-``cfg_ack``. A register write to an entry and the write-back of the same entry, or the allocator's
-read of the same entry, land in either order, so the order is free. To get a defined outcome the
-host writes the table while ``CENT_EN`` is 0, or between ``SOLVE_DONE`` and the next frame.
+``cfg_ack``. The write-back holds an entry from its read until its masked write of ``X0``, ``Y0``
+and ``ACTIVE`` has been issued, and a register write to a held entry waits, for up to 18 ``clk``
+cycles. A register write therefore lands either before the write-back reads the entry, which is
+then predicted from the written word, or after the masked write, so the host's word stands.
+Register reads are not held, so a read between the write-back's read and its write returns the
+entry as it was before the write-back's write. Which of these happens depends on timing, and a
+register write and the allocator's read of the same entry also land in either order, so the order
+is free. To get a defined outcome the host writes the table while ``CENT_EN`` is 0, or between
+``SOLVE_DONE`` and the next frame.
+
 Windows on row 0 are staged before ``SOLVE_DONE`` from the table as the write-back left it, so a
 later change to an entry whose window starts on row 0, before or after the change, reaches the next
-frame only if ``CENT_EN`` is then cleared and set again, at least 100 cycles before the frame.
+frame only if ``CENT_EN`` is then cleared and set again, at least 100 cycles before the frame. When
+``CENT_EN`` is set again while the row-0 scan after a write-back runs, the scan starts again from
+entry 0 and ``SOLVE_DONE`` is set when the new scan ends, about 67 ``clk`` cycles later. A row-0
+scan that only ``CENT_EN`` started does not set ``SOLVE_DONE``.
 
 When the host writes ``COEF`` in the same cycle as the solve loads a new transform, the solve's
-value is kept. The write-back of a solve uses the transform that the solve leaves in ``COEF``.
+value is kept. The write-back uses ``COEF`` as it stands at the end of the cycle in which the solve
+loads or keeps the transform. Host ``COEF`` writes performed later reach ``COEF`` and the warp, but
+not the windows of this write-back.
 
 In the window banks the loader writes one half while the walker reads the other, so the two never
 meet on one address. A half is released to the loader only after the read of its tile's last pixel

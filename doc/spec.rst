@@ -93,7 +93,8 @@ the divider or on line blanking.
   ``STATUS.STAR_SKIP``.
 - Windows that start on row 0 are staged by a row-0 scan, which reads the table in the same way
   with every slot free. It runs when ``CENT_EN`` changes from 0 to 1 and after the solve's
-  write-back, so the first frame after enabling the unit measures its top stars too.
+  write-back, so the first frame after enabling the unit measures its top stars too. A rise of
+  ``CENT_EN`` while a row-0 scan runs starts it again from entry 0 with every slot free.
 
 Counting a slot whose window ends on row R as free for row R+1 lets six slots serve six windows on
 rows 0 to 15 and six more on rows 16 to 31. The scan reads 64 entries plus the SRAM latency,
@@ -150,8 +151,11 @@ registers are loaded in one cycle.
 Window write-back
 ~~~~~~~~~~~~~~~~~
 
-After every solve the unit predicts the next window of each entry with ``VALID`` set, using the
-transform that is now in ``COEF``:
+After every solve the unit predicts the next window of each entry with ``VALID`` set. It uses the
+transform in ``COEF`` after the cycle in which the solve loads or keeps it, copied once into
+``transform_a`` to ``transform_f`` (``u_transform_gate``) and held for the whole write-back, so a
+host write to ``COEF`` during the write-back reaches the warp but not these windows. The copy adds
+no cycle, because the first entry reaches the multiply-accumulate only after it.
 
 - ``xp = a*u + b*v + 1024*c`` and ``yp = d*u + e*v + 1024*f``, in units of 2^-26 pixel,
 - ``fx = floor(xp / 2^26)`` and ``fy = floor(yp / 2^26)``,
@@ -161,9 +165,19 @@ transform that is now in ``COEF``:
 The entry's ``X0``, ``Y0`` and ``ACTIVE`` are written under the SRAM's bit mask, so ``u``, ``v``
 and ``VALID`` are untouched. A star predicted outside the frame is not measured in the next frame,
 because a clamped window would hold no star and would give a false centroid. It is still predicted
-after every solve, so it returns once the transform brings it back into the frame. The row-0 scan
-follows, and ``STATUS.SOLVE_DONE`` is set when it ends. Clearing ``CENT_EN`` does not stop the
-write-back, the row-0 scan or ``SOLVE_DONE`` of a frame that has ended.
+after every solve, so it returns once the transform brings it back into the frame.
+
+The write-back reads the table in order, one entry ahead of the multiply-accumulate, and holds each
+entry from its read until it is taken or found not ``VALID`` (``buffer_held``, ``buffer_index``),
+and the taken entry until its masked write is issued (``job_held``, ``job_index``). The table's
+arbiter grants no register write to a held entry, so a host write lands before the entry is read or
+after its masked write. Register reads are not held.
+
+The row-0 scan follows, and ``STATUS.SOLVE_DONE`` is set when it ends, exactly once for each
+write-back. When ``CENT_EN`` rises again during that scan, ``SOLVE_DONE`` waits for the end of the
+scan that starts again, about 67 cycles later. A row-0 scan that only ``CENT_EN`` started never
+sets it. Clearing ``CENT_EN`` does not stop the write-back, the row-0 scan or ``SOLVE_DONE`` of a
+frame that has ended.
 
 Timing
 ~~~~~~
@@ -335,12 +349,34 @@ Register port and clocks
 ------------------------
 
 The register port is captured in ``cfg_clk`` and crosses to ``clk`` by a four-phase request and
-acknowledge, each through a two-flop synchronizer. Address, write data and direction on the
-``cfg_clk`` side and read data on the ``clk`` side are held in flip-flops without reset. A reset on
-one side therefore never changes a bundle that the other side is still sampling, and a transfer
-whose request or acknowledge has entered the other side's synchronizer completes with its own
-bundle. The register file lives in the ``clk`` domain. The interrupt level is formed there and
-crosses into ``cfg_clk`` through a two-flop synchronizer.
+acknowledge, each through a two-flop synchronizer. The port drops its request (``xfer_req``) at
+the edge at which it takes the synchronized acknowledge and raises ``cfg_ack``, whatever the host
+does with ``cfg_req``, and ``cfg_ack`` stays high until the host drops ``cfg_req``. Address, write
+data and direction on the ``cfg_clk`` side and read data on the ``clk`` side are held in
+flip-flops without reset. A reset on one side therefore never changes a bundle that the other side
+is still sampling, and a transfer whose request or acknowledge has entered the other side's
+synchronizer completes with its own bundle. The register file lives in the ``clk`` domain. The
+interrupt level is formed there and crosses into ``cfg_clk`` through a two-flop synchronizer.
+
+After a core reset the core takes no request until a ready level has gone to the port and back.
+The core reset clears ``xfer_ready``, which crosses into ``cfg_clk`` through
+``u_cfg_port.u_ready_sync``, and the port's copy returns to ``clk`` as the echo through
+``u_cfg_regs.u_echo_sync``, which resets to 1. The core sets ``xfer_ready`` once it sees the echo
+low, and sets ``accepting`` once the echo is high again. ``accepting`` stays set until the next
+core reset, and an access starts only while it is set, so a register port reset alone does not
+hold the core back. The echo rises at least one ``cfg_clk`` period after the port has dropped the
+request of a transfer whose acknowledge it took before the core reset. The crossing bound of
+8.333 ns in the constraints is below that period, so the core sees the request low before it sees
+the echo high and never performs that transfer again.
+
+The first transfer after a core reset of the minimum length, with the request already waiting,
+passes three synchronizers into ``cfg_clk`` (the ready level low, then high, then the acknowledge)
+and two into ``clk`` (the echo low, then high), each in up to three cycles of its clock, and five
+crossings of up to 8.333 ns. The port adds one ``cfg_clk`` cycle for ``cfg_ack``, and the core
+four ``clk`` cycles for ``xfer_ready``, ``accepting`` and a register access. The ready level starts
+its first crossing at the assertion, 4 ``clk`` cycles before the release. That gives 10
+``cfg_clk`` cycles, 6 ``clk`` cycles and 42 ns, 425 ns at 120 MHz and 418 ns at 140 MHz, so
+``cfg_ack`` rises at most 13 ``cfg_clk`` cycles after the release.
 
 A star table access takes four ``clk`` cycles more than a register access, plus its wait for a
 cycle in which neither the write-back nor the allocator's scan uses the table. The longest waits
@@ -376,6 +412,39 @@ handshake, as the interface describes. The minimum lengths of 4 cycles of each r
 cover the two synchronizer stages and leave the asynchronous clear at least two full clock periods.
 When both resets are asserted together, 4 ``cfg_clk`` cycles cover both domains.
 
+The star table's port takes its own reset, ``table_rst_n``, from ``u_table_reset``
+(``rse_reset_clocked``). Two ``clk`` flip-flops without clear sample the core reset, so
+``table_rst_n`` asserts and releases only at ``clk`` edges, and ``test_mode`` does not bypass it.
+It is the synchronous reset of the registers that reach the macro's pins through the arbiter: the
+write-back's ``solve_tbl_en``, ``solve_tbl_we``, ``buffer_held`` and ``job_held``, the allocator's
+scan request and index (``busy``, ``issued``), the register file's ``host_tbl_req``, and the
+arbiter's ``host_sent``, ``host_ready``, ``host_half``, ``host_tbl_ack`` and ``read_sent``. The
+index, data and mask registers of each requester have no reset, and ``write_pending`` keeps the
+core reset. The macro's pins therefore change only just after a ``clk`` edge.
+
+With the shortest core reset, ``table_rst_n`` falls at the second or third ``clk`` edge after
+``rst_n`` falls, so the port's registers run two or three more edges before they are cleared, and
+it rises two edges after the rest of the core leaves reset. In those edges the requesters' inputs
+are already cleared. A table write in flight completes with stable pins. A masked write of the
+write-back that has not been issued is dropped, so its entry keeps the old origin. A host access
+that was waiting for the table may be performed, and is then performed again after the reset with
+the same bundle and the same result. The star table therefore keeps its contents through a core
+reset asserted at any time, apart from the hazard below, while the window banks do not and are
+loaded again before use. No request reaches the port before ``table_rst_n`` rises, because the
+register port first needs its ready handshake and the allocator and the write-back start only on
+events of a running core.
+
+One hazard remains. The port's registers, and the clock gate enables of the requesters' index and
+data registers, are fed from logic that the core reset clears asynchronously. The first ``clk``
+edge after an assertion can therefore sample an input that has just changed, and the enable,
+direction, index and data of an access issued at that edge may come partly from before and partly
+from after the change. For example, when the clear reaches the solve's ``phase`` before the edge
+that would issue a masked write and reaches ``write_pending`` after it, ``solve_tbl_en`` and
+``solve_tbl_we`` are set while the gated index and data registers keep the previous read's index
+and the previous entry's origin, and the next edge writes that origin and ``ACTIVE`` into the
+entry read last. The window is the spread of the clear's arrival at these flip-flops, and the
+design review lists the hazard as open (H8).
+
 Data registers that are always written before they are read have no reset. Up to release 1.1 bits
 0 to 4 of the loader's start and base positions were among them. They take only 0 or each other's
 value, and sign-off's RTL comparison, which starts from the reset state, could not prove them.
@@ -386,9 +455,12 @@ Scan and clock gating
 
 Scan is full, with one chain group for each clock. Chains 0 to 7 hold the ``clk`` flip-flops and
 chain 8 the ``cfg_clk`` flip-flops, so no chain mixes clocks, and no chain ends on a synchronizer's
-first stage. ``test_mode`` bypasses the reset synchronizers. ``scan_en`` opens every clock gate
-through the gate's test enable (``sg13g2_slgcp_1``). Clock gates serve the pipeline ranks, the idle
-window slots, the solve datapath and the register file.
+first stage. ``test_mode`` bypasses the reset synchronizers, but not ``u_table_reset``, so a reset
+pulse with ``clk`` stopped leaves the star table port's registers as they were, and an access in
+flight completes once ``clk`` runs. A running allocator scan and the write-back's hold of an entry
+are not cleared by such a pulse either (design review, H6 and H7). ``scan_en`` opens every clock
+gate through the gate's test enable (``sg13g2_slgcp_1``). Clock gates serve the pipeline ranks, the
+idle window slots, the solve datapath and the register file.
 
 Release 1.3 adds gates in front of register banks that used to clock in every cycle while they
 held. Each gate's enable is the bank's own load condition, so every register holds the value it
@@ -773,13 +845,14 @@ The pixel port has no test in the first cycle after ``rst_n``. ``CENT_EN`` is 0 
 and the synchronizer still holds the core in reset in that cycle, so the pixel is ignored twice
 over and no result at the ports could show that it was taken.
 
-A functional reset always spans at least two ``clk`` edges, because the reset synchronizer holds
-it. A register whose next value comes only from reset logic, as ``write_pending`` takes ``post``,
-is then reloaded at the first of them even without its own reset, and shows nothing at the ports.
-In test mode the reset ports clear the flip-flops directly, and a tester pulses them with the
-clocks stopped, so seed 2 of the write-back sweep stops ``clk`` around a short core reset pulse
-with ``test_mode`` high. This is the only test that sees the write-back's ``write_pending``
-without its reset, as a write of one entry's origin into the next entry.
+A functional reset always spans at least two ``clk`` edges, because the reset synchronizer holds it.
+A register whose next value comes only from reset logic, as ``write_pending`` takes ``post``, is
+then reloaded at the first of them even without its own reset, and shows nothing at the ports. In
+test mode the reset ports clear the flip-flops directly, except the star table port's (see `Scan and
+clock gating`_), and a tester pulses them with the clocks stopped, so seed 2 of the write-back sweep
+stops ``clk`` around a short core reset pulse with ``test_mode`` high. This is the only test that
+sees the write-back's ``write_pending`` without its reset, as a write of one entry's origin into the
+next entry.
 
 Mutants
 ~~~~~~~
