@@ -60,11 +60,14 @@ module rse (
   // The star table's port registers take a reset that asserts and releases at clk edges, so that
   // a core reset never moves the macro's pins between edges.
   logic table_rst_n;
+  logic table_clear_n;
 
   rse_reset_clocked u_table_reset (
     .clk       (clk),
     .rst_n_in  (core_rst_n),
-    .rst_n_out (table_rst_n)
+    .test_mode (test_mode),
+    .rst_n_out (table_rst_n),
+    .clear_n   (table_clear_n)
   );
 
   // register port crossing
@@ -186,6 +189,7 @@ module rse (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .table_rst_n        (table_rst_n),
+    .table_clear_n      (table_clear_n),
     .scan_en            (scan_en),
     .xfer_req           (xfer_req),
     .xfer_we            (xfer_we),
@@ -254,6 +258,7 @@ module rse (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .table_rst_n          (table_rst_n),
+    .table_clear_n        (table_clear_n),
     .scan_en              (scan_en),
     .pix_valid            (pix_valid),
     .pix_data             (pix_data),
@@ -297,6 +302,7 @@ module rse (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .table_rst_n          (table_rst_n),
+    .table_clear_n        (table_clear_n),
     .scan_en              (scan_en),
     .frame_width          (frame_width),
     .frame_height         (frame_height),

@@ -9,6 +9,7 @@ module rse_cent_alloc #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             table_rst_n,
+  input  logic             table_clear_n,
   input  logic             line_start,
   input  logic [11:0]      row,
   input  logic             cent_enable,
@@ -73,8 +74,11 @@ module rse_cent_alloc #(
   end
 
   // The scan's request and index reach the table's pins, so they take the table port's reset.
-  always_ff @(posedge clk) begin
-    if (!table_rst_n) begin
+  always_ff @(posedge clk or negedge table_clear_n) begin
+    if (!table_clear_n) begin
+      busy <= 1'b0;
+      issued <= '0;
+    end else if (!table_rst_n) begin
       busy <= 1'b0;
       issued <= '0;
     end else if (start) begin

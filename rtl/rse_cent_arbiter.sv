@@ -6,6 +6,7 @@
 module rse_cent_arbiter (
   input  logic        clk,
   input  logic        table_rst_n,
+  input  logic        table_clear_n,
   input  logic        scan_en,
   input  logic        solve_tbl_en,
   input  logic        solve_tbl_we,
@@ -76,8 +77,10 @@ module rse_cent_arbiter (
   end
 
   // read data capture
-  always_ff @(posedge clk) begin
-    if (!table_rst_n) begin
+  always_ff @(posedge clk or negedge table_clear_n) begin
+    if (!table_clear_n) begin
+      read_sent <= 1'b0;
+    end else if (!table_rst_n) begin
       read_sent <= 1'b0;
     end else begin
       read_sent <= ram_enable & ~ram_write;
@@ -96,8 +99,13 @@ module rse_cent_arbiter (
   end
 
   // register port access
-  always_ff @(posedge clk) begin
-    if (!table_rst_n) begin
+  always_ff @(posedge clk or negedge table_clear_n) begin
+    if (!table_clear_n) begin
+      host_sent <= 1'b0;
+      host_ready <= 1'b0;
+      host_half <= 1'b0;
+      host_tbl_ack <= 1'b0;
+    end else if (!table_rst_n) begin
       host_sent <= 1'b0;
       host_ready <= 1'b0;
       host_half <= 1'b0;

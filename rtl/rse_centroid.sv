@@ -8,6 +8,7 @@ module rse_centroid #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        table_rst_n,
+  input  logic        table_clear_n,
   input  logic        scan_en,
   input  logic        pix_valid,
   input  logic [15:0] pix_data,
@@ -125,6 +126,7 @@ module rse_centroid #(
   rse_cent_arbiter u_arbiter (
     .clk                (clk),
     .table_rst_n        (table_rst_n),
+    .table_clear_n      (table_clear_n),
     .scan_en            (scan_en),
     .solve_tbl_en       (solve_tbl_en),
     .solve_tbl_we       (solve_tbl_we),
@@ -171,6 +173,7 @@ module rse_centroid #(
     .clk                  (clk),
     .rst_n                (rst_n),
     .table_rst_n          (table_rst_n),
+    .table_clear_n        (table_clear_n),
     .line_start           (line_start),
     .row                  (row),
     .cent_enable          (cent_enable),

@@ -12,6 +12,7 @@ module rse_cfg_regs
   input  logic        clk,
   input  logic        rst_n,
   input  logic        table_rst_n,
+  input  logic        table_clear_n,
   input  logic        scan_en,
 
   // register port crossing
@@ -182,8 +183,10 @@ module rse_cfg_regs
   end
 
   // The table request reaches the table's pins, so it takes the table port's reset.
-  always_ff @(posedge clk) begin
-    if (!table_rst_n)
+  always_ff @(posedge clk or negedge table_clear_n) begin
+    if (!table_clear_n)
+      host_tbl_req <= 1'b0;
+    else if (!table_rst_n)
       host_tbl_req <= 1'b0;
     else if (pending & table_access & ~host_tbl_req)
       host_tbl_req <= 1'b1;

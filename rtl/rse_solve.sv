@@ -9,6 +9,7 @@ module rse_solve (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        table_rst_n,
+  input  logic        table_clear_n,
   input  logic        scan_en,
   input  logic [12:0] frame_width,
   input  logic [12:0] frame_height,
@@ -493,10 +494,13 @@ module rse_solve (
 
   // datapath clock
   logic gated_clk;
+  logic datapath_open;
+
+  assign datapath_open = phase != P_IDLE;
 
   rse_clock_gate u_datapath_gate (
     .clk         (clk),
-    .enable      (phase != P_IDLE),
+    .enable      (datapath_open),
     .test_enable (scan_en),
     .gclk        (gated_clk)
   );
@@ -539,6 +543,8 @@ module rse_solve (
   logic [23:0] transform_b;
   logic [29:0] transform_c;
   logic [29:0] transform_f;
+  logic [12:0] transform_width;
+  logic [12:0] transform_height;
   logic        transform_clk;
 
   rse_clock_gate u_transform_gate (
@@ -550,13 +556,16 @@ module rse_solve (
 
   // We copy COEF once, in the cycle after the solve loads or keeps it, because the host can write
   // COEF during the write-back. By then the register file has settled a host write in the load
-  // cycle in favour of the solve. A negative low field borrows one from the high field, so the
-  // high field is taken one lower.
+  // cycle in favour of the solve. The frame size is copied with it, so that a core reset, which
+  // clears FRAME_SIZE at once, cannot reach the origins of a write already under way. A negative
+  // low field borrows one from the high field, so the high field is taken one lower.
   always_ff @(posedge transform_clk) begin
     transform_a <= coef_a;
     transform_b <= coef_b;
     transform_c <= coef_c;
     transform_f <= coef_f;
+    transform_width <= frame_width;
+    transform_height <= frame_height;
     high_a <= {coef_d[23], coef_d} - {24'd0, coef_a[23]};
     high_b <= {coef_e[23], coef_e} - {24'd0, coef_b[23]};
   end
@@ -672,12 +681,14 @@ module rse_solve (
     .gated_clk       (gated_clk),
     .rst_n           (rst_n),
     .table_rst_n     (table_rst_n),
+    .table_clear_n   (table_clear_n),
+    .datapath_open   (datapath_open),
     .start           (phase == P_FINISH),
     .take            (take),
     .post            (post),
     .position        (result),
-    .frame_width     (frame_width),
-    .frame_height    (frame_height),
+    .frame_width     (transform_width),
+    .frame_height    (transform_height),
     .tbl_rdata       (tbl_rdata),
     .entry_ready     (entry_ready),
     .entry_u         (entry_u),

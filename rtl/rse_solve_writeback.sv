@@ -7,6 +7,8 @@ module rse_solve_writeback (
   input  logic         gated_clk,
   input  logic         rst_n,
   input  logic         table_rst_n,
+  input  logic         table_clear_n,
+  input  logic         datapath_open,
   input  logic         start,
   input  logic         take,
   input  logic         post,
@@ -160,14 +162,19 @@ module rse_solve_writeback (
     end
   end
 
-  // The enable and direction reach the table's pins, so they take the table port's reset.
-  always_ff @(posedge clk) begin
-    if (!table_rst_n) begin
+  // The enable and direction reach the table's pins, so they take the table port's reset. They
+  // also follow the datapath gate, which loads the index and data, because a core reset can close
+  // that gate before the edge and clear write_pending only after it.
+  always_ff @(posedge clk or negedge table_clear_n) begin
+    if (!table_clear_n) begin
+      solve_tbl_en <= 1'b0;
+      solve_tbl_we <= 1'b0;
+    end else if (!table_rst_n) begin
       solve_tbl_en <= 1'b0;
       solve_tbl_we <= 1'b0;
     end else begin
-      solve_tbl_en <= write_pending | read_issue;
-      solve_tbl_we <= write_pending;
+      solve_tbl_en <= (write_pending | read_issue) & datapath_open;
+      solve_tbl_we <= write_pending & datapath_open;
     end
   end
 
@@ -176,8 +183,11 @@ module rse_solve_writeback (
   // The arbiter refuses host writes to both, so a host write lands after the masked write.
   assign buffer_index = entry_index;
 
-  always_ff @(posedge clk) begin
-    if (!table_rst_n) begin
+  always_ff @(posedge clk or negedge table_clear_n) begin
+    if (!table_clear_n) begin
+      buffer_held <= 1'b0;
+      job_held <= 1'b0;
+    end else if (!table_rst_n) begin
       buffer_held <= 1'b0;
       job_held <= 1'b0;
     end else begin
