@@ -2,9 +2,21 @@
 
 // Filled by the macro model and read by the testbench
 package rse_star_table_monitor;
+  typedef struct {
+    longint edge_count;
+    bit write;
+    logic [5:0] address;
+    logic [63:0] mask;
+  } access_t;
+
   bit judged = 1'b0;
   longint edges = 0;
   string moves[$];
+
+  // Accesses taken at rising edges, while recording is set. edge_count is the value of edges
+  // after the access's edge.
+  bit recording = 1'b0;
+  access_t accesses[$];
 endpackage
 
 module RM_IHPSG13_1P_64x64_c2_bm_bist (
@@ -61,8 +73,16 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   logic [63:0] bm_before = '0;
 
   always @(posedge A_CLK) begin
+    rse_star_table_monitor::access_t access;
     edge_time = $realtime;
     rse_star_table_monitor::edges++;
+    if (rse_star_table_monitor::recording && A_MEN === 1'b1) begin
+      access.edge_count = rse_star_table_monitor::edges;
+      access.write = A_WEN === 1'b1;
+      access.address = A_ADDR;
+      access.mask = A_BM;
+      rse_star_table_monitor::accesses.push_back(access);
+    end
   end
 
   always @(A_MEN or A_WEN or A_ADDR or A_DIN or A_BM) begin
