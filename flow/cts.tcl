@@ -505,6 +505,127 @@ estimate_parasitics -placement
 report_clock_arrival clk
 report_clock_arrival cfg_clk
 
+# Tap balance
+# The taps differ in their loads and in how far their edges go round the banks, so their registers
+# arrive at different times. A tap whose registers arrive on average at least half a step before
+# the mean of all registers gets that many buffers ahead of it, a step each. Then a gate or stand-in
+# below a tap that still holds a register more than the skew goal before the latest one gets one
+# buffer, where its own latest register stays within the latest. The early registers move up while
+# the mean moves little. In run 34 the taps' means spread over 0.27 ns and the tree's skew was
+# 0.43 ns on estimates.
+set balance_step 0.09e-9
+set balance_skew 0.33e-9
+set balance_buffers 0
+
+# Instance that drives the clock input of an instance, or NULL
+proc clock_driver {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Tap above a register and the node just below that tap
+proc branch_of {inst} {
+  set start [$inst getName]
+  set below ""
+  while {$inst ne "NULL"} {
+    set name [$inst getName]
+    if {[string match clk_tree_top_0_* $name]} {
+      return [list $name $below]
+    }
+    if {[dict exists $::branch_cache $name]} {
+      return [dict get $::branch_cache $name]
+    }
+    set below $name
+    set inst [clock_driver $inst]
+  }
+  error "cts: $start lies below no tap"
+}
+
+# Register arrivals at slow, by tap and by the node below it
+proc branch_times {} {
+  set ::branch_cache [dict create]
+  set times [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    set branch [branch_of $inst]
+    dict set ::branch_cache [$inst getName] $branch
+    dict lappend times $branch [dict get $corners slow]
+  }
+  return $times
+}
+
+# Buffers ahead of the clock input of one instance
+proc delay_ahead {inst count} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  set point [list [um $x] [um $y] $input]
+  for {set k 0} {$k < $count} {incr k} {
+    set point [add_buffer clk_tree_balance_[incr ::balance_buffers] [list $point] sg13g2_buf_8 [lrange $point 0 1]]
+  }
+  [lindex $point 2] connect $net
+}
+
+proc stats {values} {
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+}
+
+set tap_times [dict create]
+set all_times {}
+dict for {branch times} [branch_times] {
+  dict lappend tap_times [lindex $branch 0] {*}$times
+  lappend all_times {*}$times
+}
+lassign [stats $all_times] register_mean
+dict for {tap times} $tap_times {
+  lassign [stats $times] tap_mean
+  set count [expr {int(floor(($register_mean - $tap_mean) / $balance_step + 0.5))}]
+  if {$count > 0} {
+    delay_ahead [$block findInst $tap] $count
+    puts [format "cts: %s, %d registers at %.3f ns on average, %d balance buffers" $tap [llength $times] \
+      [expr {$tap_mean * 1e9}] $count]
+  }
+}
+estimate_parasitics -placement
+
+set all_times {}
+set branches [branch_times]
+dict for {branch times} $branches {
+  lappend all_times {*}$times
+}
+lassign [stats $all_times] register_mean register_low register_high
+set moved 0
+dict for {branch times} $branches {
+  lassign [stats $times] mean low high
+  if {$low < $register_high - $balance_skew && $high + $balance_step < $register_high} {
+    delay_ahead [$block findInst [lindex $branch 1]] 1
+    incr moved
+  }
+}
+puts "cts: $moved gates and stand-ins with early registers, one balance buffer each"
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrival clk
+
 # Early SRAM branch
 # Each SRAM gets a buffer chain off the trunk's last buffer before the root, at the west side of the
 # bank cluster, first up or down to the height of its clock pins and then across to them, with a
