@@ -438,8 +438,8 @@ through them edge by edge: the release of a minimum core reset at each phase of 
 transfer, both resets together released in either order, a second core reset during the ready
 round trip, a test-mode reset pulse with ``clk`` stopped, the held entry against host reads and
 writes, host ``COEF`` writes in and after the solve's load-or-keep cycle, and ``CENT_EN`` set again
-during the write-back and in the last cycle of the row-0 scan after it. Three findings are open
-(H6 to H8).
+during the write-back and in the last cycle of the row-0 scan after it. It found three more faults
+(H6 to H8), each fixed in the star table's port or the write-back.
 
 Checked and found sound: the transform copy, taken at the edge after the load-or-keep cycle and
 before the first entry reaches the multiply-accumulate; the ready handshake under both resets in
@@ -472,7 +472,7 @@ with the end of the write-back.
      - ``COEF`` is copied once at the edge after the solve's load-or-keep cycle
        (``u_transform_gate``) and held for the whole write-back. The solve's cycle count is
        unchanged.
-     - ``writeback_coef``
+     - ``writeback_coef``, in the ``writeback_conflicts`` run.
    * - H2
      - The port held its request until the host dropped ``cfg_req``, so a core reset just after
        the core had acknowledged a write of ``CTRL``, ``CLIP_K2`` or ``COEF`` performed the write
@@ -484,7 +484,7 @@ with the end of the write-back.
        requests only once its ready level has gone to ``cfg_clk`` and back (``u_ready_sync``,
        ``u_echo_sync``), and the crossing bound of 8.333 ns, below one ``cfg_clk`` period, makes
        the request's fall arrive before the echo's rise.
-     - ``reset_after_ack``
+     - ``reset_after_ack``, at the end of the ``resets`` run of seed 1.
    * - H3
      - A core reset during a masked write of the write-back, or behind a waiting host write, cleared
        the table port's enable, direction and requests at any point of the cycle, also inside the
@@ -494,7 +494,7 @@ with the end of the write-back.
      - ``u_table_reset`` samples the core reset in two ``clk`` flip-flops without clear, and the
        registers that reach the macro's pins take it as a synchronous reset, so the pins move only
        after ``clk`` edges.
-     - ``table_reset``
+     - ``table_reset``, at the end of the ``resets`` run of seed 2.
    * - H4
      - A ``STAR_HI`` write that cleared ``VALID`` between the write-back's read of the entry and
        its masked write left the host's ``VALID`` with the write-back's origin and ``ACTIVE``,
@@ -502,45 +502,51 @@ with the end of the write-back.
      - moderate
      - The write-back reports the entry that it holds from its read until its masked write is
        issued, and the arbiter grants no host write to it. Host reads are not held.
-     - ``writeback_host``
+     - ``writeback_host``, in the ``writeback_conflicts`` run.
    * - H5
      - ``CENT_EN`` cleared and set again during the row-0 scan after the write-back restarted the
        scan without its write-back flag, so ``SOLVE_DONE`` was never set for that frame.
      - moderate
      - A restart keeps the flag, unless the scan that it replaces finishes in the same cycle and
        sets ``SOLVE_DONE`` itself.
-     - ``solve_done_restart``
+     - ``solve_done_restart``, in the ``writeback_conflicts`` run.
    * - H6
      - A test-mode core reset pulse with ``clk`` stopped, between the write-back's take of entry k
-       and the issue of its masked write, clears ``write_pending`` but not ``job_held``, which
-       only a masked write or ``table_rst_n`` clears. A later host write to entry k is never
-       granted, so ``cfg_ack`` does not rise until the next write-back's first masked write or a
+       and the issue of its masked write, cleared ``write_pending`` but not ``job_held``, which
+       only a masked write or ``table_rst_n`` cleared. A later host write to entry k was never
+       granted, so ``cfg_ack`` did not rise until the next write-back's first masked write or a
        core reset with ``clk`` running.
      - moderate
-     - Open. The hold and the scan's request need a clear from state that the core reset clears
-       (the solve's idle phase, the scan's own sequence), or the integration notes need a core
-       reset with ``clk`` running after test mode.
-     - None. Seed 2 of ``writeback_reset_sweep`` rewrites only the entries written before the
-       pulse, so it never writes entry k.
+     - In test mode ``u_table_reset`` passes the core reset to the star table port's registers as
+       an asynchronous clear (``table_clear_n``), so the pulse clears ``job_held`` and
+       ``buffer_held`` with the rest of the core.
+     - Reasoning only, and the ``resets`` run of seed 2 passing with its test-mode pulses. No
+       directed test writes entry k after such a pulse.
    * - H7
-     - A test-mode core reset pulse with ``clk`` stopped during an allocator scan keeps ``busy``
-       and ``issued``, so the scan reads the rest of the table against the target row, which the
-       pulse has reset to 0. With eight ``VALID`` and ``ACTIVE`` entries on row 0 at 56 to 63 and
-       the pulse at entry 10, six are staged into the cleared slots with ``CENT_EN`` at 0 and two
-       find no slot, so ``STATUS`` reads ``STAR_SKIP`` and ``SKIP_COUNT`` reads 2 after the reset.
+     - A test-mode core reset pulse with ``clk`` stopped during an allocator scan kept ``busy``
+       and ``issued``, so the scan read the rest of the table against the target row, which the
+       pulse had reset to 0. With eight ``VALID`` and ``ACTIVE`` entries on row 0 at 56 to 63 and
+       the pulse at entry 10, six were staged into the cleared slots with ``CENT_EN`` at 0 and two
+       found no slot, so ``STATUS`` read ``STAR_SKIP`` and ``SKIP_COUNT`` read 2 after the reset.
      - minor
-     - Open, with H6.
-     - None.
+     - As H6. The pulse clears ``busy`` and ``issued``, so the scan stops with the rest of the
+       allocator.
+     - Reasoning only, and the ``resets`` run of seed 2 passing. No directed test pulses the reset
+       during a scan.
    * - H8
      - A core reset whose clear reaches the solve's ``phase`` before the edge that would issue a
        masked write of entry k, closing the datapath clock gate, and reaches ``write_pending``
-       after it: ``solve_tbl_en`` and ``solve_tbl_we`` are set while ``solve_tbl_index`` and the
-       write data keep the entry read last (entry k+1 when it follows in the table) and the origin
-       of the previous masked write, so that entry takes another entry's ``X0``, ``Y0`` and
-       ``ACTIVE``. The window is the spread of the clear's arrival at these flip-flops.
+       after it: ``solve_tbl_en`` and ``solve_tbl_we`` were set while ``solve_tbl_index`` and the
+       write data kept the entry read last (entry k+1 when it follows in the table) and the origin
+       of the previous masked write, so that entry took another entry's ``X0``, ``Y0`` and
+       ``ACTIVE``. A clear of ``FRAME_SIZE`` before such an edge likewise changed the origins of a
+       write under way. The window was the spread of the clear's arrival at these flip-flops.
      - moderate
-     - Open. The masked write's enable, index and data need one decision that the core reset does
-       not clear between the edges, with a clock gate enable from the same decision. The
-       specification states the hazard (Register port and clocks, Resets).
-     - None. An RTL simulation clears every flip-flop at the same instant, so it cannot show the
-       case.
+     - ``solve_tbl_en`` and ``solve_tbl_we`` are set only while the datapath clock gate, which
+       loads the index and data, is open (``datapath_open``), and the masked write takes the frame
+       size from the copy made with the transform, which the core reset does not clear. What is
+       left is the usual limit of an asynchronous assertion at a clock edge, which the
+       specification states (Register port and clocks, Resets).
+     - Reasoning only. A zero-delay RTL simulation clears every flip-flop at the same instant, so
+       it cannot show the case, and ``table_reset`` checks only the table's pin timing and its
+       contents after the resets.

@@ -623,8 +623,7 @@ of them, two more than run 25 stitched, for the register port's ready synchroniz
 In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` high. ``scan_en``
 selects the scan input of every flip-flop and opens every clock gate through its test enable.
 ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flip-flops directly,
-except the star table port's registers. Their reset follows the core reset at ``clk`` edges, so a
-reset pulse with ``clk`` stopped does not clear them.
+also with the clocks stopped.
 The constraints cover the functional mode and scan shift. A capture cycle, with ``scan_en`` low and
 ``test_mode`` high, is not a mode of its own in them.
 
@@ -682,9 +681,8 @@ The SRAMs are on no scan chain and their BIST is not brought out, so the chip ha
 access to them. The star table can be written and read back through the register port
 (``STAR_LO`` and ``STAR_HI``), and the banks can be exercised only through the tile stream and the
 warp. The SRAMs' contents are undefined after power-up. The star table keeps its contents through
-both resets, apart from one open timing hazard of the core reset (Naktong-RSE specification,
-section Register port and clocks). The window banks' contents are not kept through a core reset,
-and the warp loads them again before use.
+both resets. The window banks' contents are not kept through a core reset, and the warp loads them
+again before use.
 
 Hand-off views
 --------------

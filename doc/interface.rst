@@ -156,9 +156,7 @@ stage directly.
      - in
      - 1
      -
-     - Bypasses both reset synchronizers, so the reset ports drive the resets directly. The star
-       table port's reset still follows the core reset at ``clk`` edges (see the specification,
-       section Register port and clocks).
+     - Bypasses both reset synchronizers, so the reset ports drive the resets directly.
    * - ``scan_in``
      - in
      - 9
@@ -427,8 +425,7 @@ cycles.
        pipeline, its skid buffers and its output stage are emptied, centroid windows are closed and
        the solve stops. ``tile_ready``, ``rec_in_ready`` and ``rec_out_valid`` are low and pixels
        are ignored from the assertion until the reset has been released. The star table keeps its
-       contents, apart from one open timing hazard that the specification gives under Register port
-       and clocks. The window banks' contents are not kept, and the warp loads them again before
+       contents. The window banks' contents are not kept, and the warp loads them again before
        they are used. The register port side is not touched. A transfer whose acknowledge had
        already entered the register port's synchronizer completes with the data read before the
        reset and is not performed again. Otherwise a transfer whose ``cfg_req`` is still high when

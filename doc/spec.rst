@@ -152,10 +152,12 @@ Window write-back
 ~~~~~~~~~~~~~~~~~
 
 After every solve the unit predicts the next window of each entry with ``VALID`` set. It uses the
-transform in ``COEF`` after the cycle in which the solve loads or keeps it, copied once into
-``transform_a`` to ``transform_f`` (``u_transform_gate``) and held for the whole write-back, so a
-host write to ``COEF`` during the write-back reaches the warp but not these windows. The copy adds
-no cycle, because the first entry reaches the multiply-accumulate only after it.
+transform in ``COEF`` after the cycle in which the solve loads or keeps it, copied once into the
+registers behind ``u_transform_gate`` and held for the whole write-back, so a host write to
+``COEF`` during the write-back reaches the warp but not these windows. ``WIDTH`` and ``HEIGHT`` of
+``FRAME_SIZE`` are copied at the same edge (``transform_width``, ``transform_height``), and the
+write-back reads only this copy, both for ``ACTIVE`` and for the clamp. The copy adds no cycle,
+because the first entry reaches the multiply-accumulate only after it.
 
 - ``xp = a*u + b*v + 1024*c`` and ``yp = d*u + e*v + 1024*f``, in units of 2^-26 pixel,
 - ``fx = floor(xp / 2^26)`` and ``fy = floor(yp / 2^26)``,
@@ -414,13 +416,14 @@ When both resets are asserted together, 4 ``cfg_clk`` cycles cover both domains.
 
 The star table's port takes its own reset, ``table_rst_n``, from ``u_table_reset``
 (``rse_reset_clocked``). Two ``clk`` flip-flops without clear sample the core reset, so
-``table_rst_n`` asserts and releases only at ``clk`` edges, and ``test_mode`` does not bypass it.
-It is the synchronous reset of the registers that reach the macro's pins through the arbiter: the
-write-back's ``solve_tbl_en``, ``solve_tbl_we``, ``buffer_held`` and ``job_held``, the allocator's
-scan request and index (``busy``, ``issued``), the register file's ``host_tbl_req``, and the
-arbiter's ``host_sent``, ``host_ready``, ``host_half``, ``host_tbl_ack`` and ``read_sent``. The
-index, data and mask registers of each requester have no reset, and ``write_pending`` keeps the
-core reset. The macro's pins therefore change only just after a ``clk`` edge.
+``table_rst_n`` asserts and releases only at ``clk`` edges. It is the synchronous reset of the
+registers that reach the macro's pins through the arbiter: the write-back's ``solve_tbl_en``,
+``solve_tbl_we``, ``buffer_held`` and ``job_held``, the allocator's scan request and index
+(``busy``, ``issued``), the register file's ``host_tbl_req``, and the arbiter's ``host_sent``,
+``host_ready``, ``host_half``, ``host_tbl_ack`` and ``read_sent``. The index, data and mask
+registers of each requester have no reset, and ``write_pending`` keeps the core reset. In functional
+mode the macro's pins therefore change only just after a ``clk`` edge. In test mode the reset port
+also clears them directly (see `Scan and clock gating`_).
 
 With the shortest core reset, ``table_rst_n`` falls at the second or third ``clk`` edge after
 ``rst_n`` falls, so the port's registers run two or three more edges before they are cleared, and
@@ -429,21 +432,19 @@ are already cleared. A table write in flight completes with stable pins. A maske
 write-back that has not been issued is dropped, so its entry keeps the old origin. A host access
 that was waiting for the table may be performed, and is then performed again after the reset with
 the same bundle and the same result. The star table therefore keeps its contents through a core
-reset asserted at any time, apart from the hazard below, while the window banks do not and are
-loaded again before use. No request reaches the port before ``table_rst_n`` rises, because the
-register port first needs its ready handshake and the allocator and the write-back start only on
-events of a running core.
+reset asserted at any time, while the window banks do not and are loaded again before use. No
+request reaches the port before ``table_rst_n`` rises, because the register port first needs its
+ready handshake and the allocator and the write-back start only on events of a running core.
 
-One hazard remains. The port's registers, and the clock gate enables of the requesters' index and
-data registers, are fed from logic that the core reset clears asynchronously. The first ``clk``
-edge after an assertion can therefore sample an input that has just changed, and the enable,
-direction, index and data of an access issued at that edge may come partly from before and partly
-from after the change. For example, when the clear reaches the solve's ``phase`` before the edge
-that would issue a masked write and reaches ``write_pending`` after it, ``solve_tbl_en`` and
-``solve_tbl_we`` are set while the gated index and data registers keep the previous read's index
-and the previous entry's origin, and the next edge writes that origin and ``ACTIVE`` into the
-entry read last. The window is the spread of the clear's arrival at these flip-flops, and the
-design review lists the hazard as open (H8).
+The write-back's ``solve_tbl_en`` and ``solve_tbl_we`` are set only while the solve's datapath
+clock gate is open (``datapath_open``), because that gate also loads the index and data of the
+masked write. A core reset that closes the gate before an edge and clears ``write_pending`` only
+after it therefore issues no write at that edge. The origins come from the frame size copied with
+the transform, which the core reset does not clear, so a write under way keeps its own data.
+Beyond this, the core reset has the usual limit of an asynchronous assertion near a clock edge.
+The port's registers and the clock gate enables of the requesters' index and data registers are
+fed from flip-flops that the core reset clears, so the first ``clk`` edge after the assertion may
+sample one of them just as it is being cleared.
 
 Data registers that are always written before they are read have no reset. Up to release 1.1 bits
 0 to 4 of the loader's start and base positions were among them. They take only 0 or each other's
@@ -455,12 +456,12 @@ Scan and clock gating
 
 Scan is full, with one chain group for each clock. Chains 0 to 7 hold the ``clk`` flip-flops and
 chain 8 the ``cfg_clk`` flip-flops, so no chain mixes clocks, and no chain ends on a synchronizer's
-first stage. ``test_mode`` bypasses the reset synchronizers, but not ``u_table_reset``, so a reset
-pulse with ``clk`` stopped leaves the star table port's registers as they were, and an access in
-flight completes once ``clk`` runs. A running allocator scan and the write-back's hold of an entry
-are not cleared by such a pulse either (design review, H6 and H7). ``scan_en`` opens every clock
-gate through the gate's test enable (``sg13g2_slgcp_1``). Clock gates serve the pipeline ranks, the
-idle window slots, the solve datapath and the register file.
+first stage. ``test_mode`` bypasses the reset synchronizers, and ``u_table_reset`` then passes the
+core reset to the star table port's registers as an asynchronous clear (``table_clear_n``). In
+test mode the reset ports therefore clear every flip-flop with a reset directly, also when a tester
+pulses them with the clocks stopped. ``scan_en`` opens every clock gate through the gate's test
+enable (``sg13g2_slgcp_1``). Clock gates serve the pipeline ranks, the idle window slots, the solve
+datapath and the register file.
 
 Release 1.3 adds gates in front of register banks that used to clock in every cycle while they
 held. Each gate's enable is the bank's own load condition, so every register holds the value it
@@ -529,8 +530,8 @@ chains' hold, in a pass that reads the shift constraints with both ports release
 Clock tree
 ~~~~~~~~~~
 
-The flow builds the ``clk`` tree from the placed registers so that it is balanced by
-construction, and every register lies the same number of stages below the root. Registers are
+The flow builds the ``clk`` tree from the placed registers so that every register lies the same
+number of stages below the root, and then balances its taps by delay. Registers are
 grouped by recursive bisection into leaves of at most 8, and leaves into middles of at most 8, each
 buffer at the centre of its loads and sized for them (``sg13g2_buf_2`` to ``sg13g2_buf_16``, about
 12 fF of load for each unit of drive). Within the bank cluster's width, registers north of the
@@ -567,6 +568,16 @@ gated and an ungated register see the same stages.
    * - middle, leaf
      - up to 8
      - At the centre of their loads.
+
+Equal stages do not give equal arrivals, because the taps differ in their loads and in how far
+their edges go round the banks. Once the tree is built, the tree stage reads every register's
+arrival at the slow corner on placement estimates and adds ``sg13g2_buf_8`` buffers, of about
+0.09 ns each, where registers arrive early. A tap whose registers arrive on average at least half
+a buffer's delay before the mean of all registers gets as many buffers ahead of it as that
+difference holds, rounded. Then each gate or stand-in below a tap that still holds a register more
+than 0.33 ns before the latest register gets one buffer, as long as its own latest register,
+delayed by that buffer, still arrives before the latest one. The early registers move up while the
+mean moves little.
 
 The SRAM clock pins take a branch of their own off the trunk's last buffer, at the west side of
 the cluster, with a ``sg13g2_buf_16`` every 600 um or less and the last one just outside the
@@ -760,29 +771,33 @@ table, with a mean insertion delay of 2.173 ns.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd9d535: ``rtl/`` and ``design.json`` are as they stand there. The
-bench in ``tb/`` has since gained tests (the reset sweep over the solve's write-back and each reset
-alone from a random start), which read the same RTL. The runs of the first full pass to GDS (runs 04 and 05) asked for no change to
-the RTL; their fixes were in the flow. Line and branch coverage over all bench runs is 100% and
-100%, and joins continuous integration from the freeze on. A later change to the RTL needs a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit fd9d535: ``rtl/`` and ``design.json`` are as they stand there. The bench
+in ``tb/`` has since gained tests, among them the reset sweep over the solve's write-back, each
+reset alone from a random start and those of `Star table and register port`_. The runs of the first
+full pass to GDS (runs 04 and 05) asked for no change to the RTL; their fixes were in the flow. Line
+and branch coverage over all bench runs is 100% and 100%, and joins continuous integration from the
+freeze on. A later change to the RTL needs a reason from a report, a review or a failing test.
 
-Two changes have been made since. Release 1.2 gives 40 loader flip-flops (bits 0 to 4 of the start
+Three changes have been made since. Release 1.2 gives 40 loader flip-flops (bits 0 to 4 of the start
 and base positions) the core reset; its reason is run 16's sign-off note that 40 of 28,061 compare
 points of the RTL comparison rested on random cycles. Release 1.2 made it as a metal-only ECO of
 1.1's layout; from release 1.3 it is part of ``rtl/`` and the layout is built with it. Release 1.3
 adds the clock gates of "Scan and clock gating" on register banks that clocked while they held; its
-reason is release 1.2's power split by unit and bank (``runs/21_release_1_2_split.rst``).
+reason is release 1.2's power split by unit and bank (``runs/21_release_1_2_split.rst``). Release
+1.5 changes the register port, the star table's port, the solve's write-back and the allocator. Its
+reasons are the five tests of `Star table and register port`_, each of which fails on release
+1.4's RTL, and the design review's findings H6 to H8.
 
 Test plan
 ---------
 
 The self-checking testbench ``tb/rse_tb.sv`` drives the ports from the model's vectors in
-``tests/cases/`` and compares every record, register read and star table word bit for bit. Each
-run of ``design.json`` is one test. The two ``resets`` runs (seeds 1 and 2, each from a random
-start of every variable) hold the reset tests below, and ``stalls`` adds both resets between its
-two cases. ``make check-model`` regenerates every case from the model and compares it with the
-committed one, so the vectors and the model cannot drift apart.
+``tests/cases/`` and compares every record, register read and star table word bit for bit. Each run
+of ``design.json`` is one test, except three. The two ``resets`` runs (seeds 1 and 2, each from a
+random start of every variable) hold the reset tests below, ``writeback_conflicts`` holds three
+tests of `Star table and register port`_, and ``stalls`` adds both resets between its two cases.
+``make check-model`` regenerates every case from the model and compares it with the committed one,
+so the vectors and the model cannot drift apart.
 
 Resets
 ~~~~~~
@@ -848,11 +863,66 @@ over and no result at the ports could show that it was taken.
 A functional reset always spans at least two ``clk`` edges, because the reset synchronizer holds it.
 A register whose next value comes only from reset logic, as ``write_pending`` takes ``post``, is
 then reloaded at the first of them even without its own reset, and shows nothing at the ports. In
-test mode the reset ports clear the flip-flops directly, except the star table port's (see `Scan and
-clock gating`_), and a tester pulses them with the clocks stopped, so seed 2 of the write-back sweep
-stops ``clk`` around a short core reset pulse with ``test_mode`` high. This is the only test that
-sees the write-back's ``write_pending`` without its reset, as a write of one entry's origin into the
-next entry.
+test mode the reset ports clear the flip-flops directly, and a tester pulses them with the clocks
+stopped, so seed 2 of the write-back sweep stops ``clk`` around a short core reset pulse with
+``test_mode`` high. This is the only test that sees the write-back's ``write_pending`` without its
+reset, as a write of one entry's origin into the next entry.
+
+Star table and register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests check the rules of the interface's Conflicts and Resets sections where the write-back,
+the allocator's scan, the host and a core reset meet. ``writeback_coef``, ``writeback_host`` and
+``solve_done_restart`` run in this order in the ``writeback_conflicts`` run, with both resets
+between them. The star table's simulation model, ``tb/rse_star_table_model.sv``, is the kit's
+behavioral core with a monitor, and ``signoff/rse.block.toml`` names it as the macro's model.
+While the bench asks for them, it records every change of the macro's inputs outside the time step
+of a rising clock edge, and every access with its edge, direction, address and bit mask. The bench
+places its writes against the write-back and the row-0 scan from these records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Test
+     - Run
+     - What it checks
+   * - ``writeback_coef``
+     - ``writeback_conflicts``
+     - First the solve time of two frames of 32 lines at the minimum line period, 2,100 cycles
+       apart, with 64 ``VALID`` entries, from the last pixel to ``cfg_irq`` (printed as
+       ``FIGURE solve_cycles``, and a failure above 2,000 cycles). Then four solves that keep the
+       transform (``SOLVE_FEW``), with the host writing ``COEF_A`` to ``COEF_F`` from the
+       interrupt on, and ten solves that load one, with a ``COEF_C`` write performed at five points
+       of the write-back. Every entry must be predicted with the kept or the solve's transform, and
+       ``COEF`` must read the host's values.
+   * - ``writeback_host``
+     - ``writeback_conflicts``
+     - A write-back of 64 ``VALID`` entries with a kept transform, and a host write performed in
+       each cycle from three before the write-back's read of its entry to three after its masked
+       write: ``STAR_HI`` with ``VALID`` 0 to entries 0, 40 and 63, ``STAR_HI`` with ``VALID`` 1 to
+       entry 21 and ``STAR_LO`` to entry 62. The entry must read what one of the two orders gives,
+       and every other entry its prediction.
+   * - ``solve_done_restart``
+     - ``writeback_conflicts``
+     - Ten ``VALID`` entries, six of them with windows on row 0. ``CTRL = 0`` is performed near the
+       start of the row-0 scan after the write-back and ``CTRL = 1`` 40 to 80 cycles later, inside
+       the scan. 3,000 cycles after the last pixel ``STATUS`` must read ``SOLVE_DONE``, and
+       ``COEF``, the ``SUM`` registers and the table must read as in a frame without the writes.
+   * - ``reset_after_ack``
+     - ``resets``, seed 1
+     - A core reset of 4 ``clk`` cycles during writes and reads of ``CTRL``, ``CLIP_K2`` and a
+       ``COEF`` register, stepped by a fifth of a ``clk`` period from before the core can
+       acknowledge to two ``cfg_clk`` periods after the host drops ``cfg_req``. A transfer whose
+       acknowledge had entered the port's synchronizer must complete with the data read before the
+       reset and leave the written register at its reset value, and any other must be performed
+       after the reset. Both outcomes must occur.
+   * - ``table_reset``
+     - ``resets``, seed 2
+     - Minimum core resets at random points of the clock period, during the row-0 and line scans,
+       in the chain after a frame's last pixel and with a host table write waiting behind a scan.
+       The macro's inputs must change only at rising clock edges, and every word of the table must
+       read as written.
 
 Mutants
 ~~~~~~~
