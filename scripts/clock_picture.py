@@ -65,7 +65,6 @@ KINDS = [
     ("gate buffers", 0x9060e0, r"clk_tree_gatebuf_"),
     ("gates and stand-ins", 0x20a020, r"clk_tree_stand_in_|.*_clone_\d+$"),
     ("top and repeaters", 0x00a0c0, r"clk_tree_(top|repeat)_"),
-    ("balance buffers", 0xd02090, r"clk_tree_balance_"),
     ("trunk", 0x102090, r"clk_tree_trunk_|clock_root_delay_"),
     ("other", 0x808080, None),
 ]
