@@ -531,7 +531,7 @@ Clock tree
 ~~~~~~~~~~
 
 The flow builds the ``clk`` tree from the placed registers so that every register lies the same
-number of stages below the root, and then balances its taps by delay. Registers are
+number of stages below the root. Registers are
 grouped by recursive bisection into leaves of at most 8, and leaves into middles of at most 8, each
 buffer at the centre of its loads and sized for them (``sg13g2_buf_2`` to ``sg13g2_buf_16``, about
 12 fF of load for each unit of drive). Within the bank cluster's width, registers north of the
@@ -569,16 +569,6 @@ gated and an ungated register see the same stages.
      - up to 8
      - At the centre of their loads.
 
-Equal stages do not give equal arrivals, because the taps differ in their loads and in how far
-their edges go round the banks. Once the tree is built, the tree stage reads every register's
-arrival at the slow corner on placement estimates and adds ``sg13g2_buf_8`` buffers, of about
-0.09 ns each, where registers arrive early. A tap whose registers arrive on average at least half
-a buffer's delay before the mean of all registers gets as many buffers ahead of it as that
-difference holds, rounded. Then each gate or stand-in below a tap that still holds a register more
-than 0.33 ns before the latest register gets one buffer, as long as its own latest register,
-delayed by that buffer, still arrives before the latest one. The early registers move up while the
-mean moves little.
-
 The SRAM clock pins take a branch of their own off the trunk's last buffer, at the west side of
 the cluster, with a ``sg13g2_buf_16`` every 600 um or less and the last one just outside the
 macro's pin edge. The branch leads the registers' mean arrival by about 1.1 ns at the slow corner
@@ -591,7 +581,9 @@ The banks' clock-to-output is 6.6 ns at the slow corner and their input holds ar
 so this lead serves both. At the fast corner it shrinks to about 0.45 to 0.5 ns, so hold buffers
 are budgeted on every bank input.
 
-The tree is balanced on placement estimates. From release 1.3 the ECO stage reads the routed
+The tree is balanced by its stages, and placement estimates do not show how far a routed edge goes
+round the banks: on release 1.5's netlist they took the east taps as 0.15 ns late, and routed they
+came early (run 35). From release 1.3 the ECO stage reads the routed
 block's extraction, and each branch whose earliest register arrives more than 0.36 ns before the
 latest register gets a ``sg13g2_buf_2`` ahead of its clock gate or stand-in, one stage more than
 the rest, which holds the register skew within the 0.4 ns of the clock tree check (run 24 read
