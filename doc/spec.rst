@@ -915,6 +915,14 @@ places its writes against the write-back and the row-0 scan from these records.
        in the chain after a frame's last pixel and with a host table write waiting behind a scan.
        The macro's inputs must change only at rising clock edges, and every word of the table must
        read as written.
+   * - Port bounds
+     - every run
+     - Every host transfer is timed in ``cfg_clk`` cycles: ``cfg_ack`` must rise at most 8 cycles
+       after ``cfg_req`` for a register and 30 for a star table entry, and fall at most 3 cycles
+       after ``cfg_req`` falls. A request held across a core reset must be acknowledged at most 13
+       cycles (35 for the table) after the release. Transfers that meet a reset, or start in the
+       13 cycles after a core reset's release, are left out of the first bounds. Each run prints
+       the worst figures.
 
 Mutants
 ~~~~~~~
