@@ -297,7 +297,8 @@ if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $electric
 # repair_design leaves a few violations on routed nets (run 07: a buf_1 that drove an SRAM data pin
 # round its bank, 1.18 ns against 0.60 ns at the slow corner). The driver of each is sized up to the
 # largest variant of its cell up to drive 8, or given a buffer where it has no larger variant (run 08:
-# an o21ai_1).
+# an o21ai_1). An SRAM output is left to buffer_sram_outputs below: run 35's second round stopped
+# here on a bank's read data pin at 80 fF, which has no variant and no cell to stand beside.
 proc size_up_violators {} {
   tee -quiet -variable log {report_check_types -max_slew -max_capacitance -violators}
 
@@ -335,6 +336,10 @@ proc size_up_violators {} {
     regexp {^(.*)/([^/]+)$} $driver_name -> cell_name pin_name
     # The database's own instance: a name with brackets is spelt with escapes there.
     set inst [sta::sta_to_db_inst [[dict get $driver_pins $driver_name] instance]]
+    if {[[$inst getMaster] isBlock]} {
+      puts "eco: $driver_name is an SRAM output, left to the SRAM output buffers"
+      continue
+    }
     set master [[$inst getMaster] getName]
     set larger ""
     if {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} {
