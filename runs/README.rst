@@ -308,3 +308,30 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna, KLayout deck clean (extra rules left out at a release), LVS clean
      - 1.11 (sign-off's cell area)
      - ``32_release_1_4.rst``
+   * - 33
+     - Release 1.5's first mends (f1513f2) from an empty build folder, stopped in global routing after the tree read 0.58 ns of skew
+     - -0.81 at placement (ideal clocks), +0.004 after the tree's repair
+     - -46.97 at placement
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ``33_first_layout_1_5.rst``
+   * - 34
+     - Release 1.5's RTL (1755efc) placed, then six trials of the clock tree stage on that placement
+     - -0.84 at placement (ideal clocks), +0.007 after the tree's repair (trial F)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - ``34_tree_balance_1_5.rst``
+   * - 35
+     - Release 1.5 from a clean checkout of 32726ec and an empty build folder, with the tree stage's balance: routed, stopped in the ECO's second round (``size_up_violators`` on an SRAM output)
+     - -0.485 extracted after detailed routing, +0.032 after the ECO's first round (flow, 140 MHz)
+     - not read
+     - +0.194 slow, +0.049 fast after the ECO's first round (flow)
+     - 0
+     - 0 router violations
+     - not read
+     - ``35_balance_built_1_5.rst``
