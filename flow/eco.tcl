@@ -218,6 +218,54 @@ proc place_and_route_changes {} {
   }
 }
 
+# Clock gates with slow edges
+# A tap's edge can run round a bank to a gate in the channel, and the long wire slows the edge at
+# that gate: run 36 read 218 ps at slow (168.8 ps at typical) at u_loader.u_origin_gate's clock
+# pin, against the 130 ps at typical of make check-clocks. Every clock gate or stand-in whose clock
+# input slews more than 0.15 ns at slow gets a sg13g2_buf_4 beside it, which takes the long wire on
+# its own input. Its input load is below a gate's, so the tap's other loads do not slow down.
+set clock_slew_aim 0.15
+set slew_scene [sta::find_scene slow]
+set slew_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp_* $master]} {
+    set pin_name CLK
+  } elseif {[string match *_stand_in_* [$inst getName]]} {
+    set pin_name A
+  } else {
+    continue
+  }
+  set object [get_pins -quiet "[$inst getName]/$pin_name"]
+  if {$object eq ""} {
+    error "eco: no timing pin [$inst getName]/$pin_name"
+  }
+  set slew 0.0
+  foreach vertex [$object vertices] {
+    foreach edge {rise fall} {
+      set text [$vertex slew_scenes_string $edge [list $slew_scene] max false 6]
+      if {![string is double -strict $text] || !($text < 1e30)} {
+        error "eco: slew at [$inst getName]/$pin_name reads $text"
+      }
+      set slew [expr {max($slew, $text)}]
+    }
+  }
+  if {$slew > $clock_slew_aim} {
+    lappend slew_pins [list $inst $pin_name $slew]
+  }
+}
+set slew_buffers 0
+foreach entry $slew_pins {
+  lassign $entry inst pin_name slew
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "[$inst getName]/$pin_name"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_${round}_$slew_buffers -net_name eco_slew_${round}_$slew_buffers
+  puts [format "eco: %s/%s slews %.0f ps at slow, buffered" [$inst getName] $pin_name [expr {$slew * 1e3}]]
+  incr slew_buffers
+}
+
 # Early clock branches
 # The register skew of clk at slow must stay within 0.4 ns (make check-clocks). The tree is
 # balanced on placement estimates, and the routed arrivals spread further: run 24 read 0.401 ns,
