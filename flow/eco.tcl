@@ -221,21 +221,19 @@ proc place_and_route_changes {} {
 # Clock gates with slow edges
 # A tap's edge can run round a bank to a gate in the channel, and the long wire slows the edge at
 # that gate: run 36 read 218 ps at slow (168.8 ps at typical) at u_loader.u_origin_gate's clock
-# pin, against the 130 ps at typical of make check-clocks. Every clock gate or stand-in whose clock
-# input slews more than 0.15 ns at slow gets a sg13g2_buf_4 beside it, which takes the long wire on
-# its own input. Its input load is below a gate's, so the tap's other loads do not slow down.
-set clock_slew_aim 0.15
+# pin, against the 130 ps at typical of make check-clocks. Every clock gate whose clock pin slews
+# more than 0.16 ns at slow, about 124 ps at typical, gets a sg13g2_buf_4 beside it, which takes
+# the long wire on its own input. The buffer adds a stage to that branch, so stand-ins, whose input
+# the check does not read, are left alone: in run 37 two of them became the latest branches.
+set clock_slew_aim 0.16
 set slew_scene [sta::find_scene slow]
 set slew_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_slgcp_* $master]} {
-    set pin_name CLK
-  } elseif {[string match *_stand_in_* [$inst getName]]} {
-    set pin_name A
-  } else {
+  if {![string match sg13g2_slgcp_* $master]} {
     continue
   }
+  set pin_name CLK
   set object [get_pins -quiet "[$inst getName]/$pin_name"]
   if {$object eq ""} {
     error "eco: no timing pin [$inst getName]/$pin_name"
