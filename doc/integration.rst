@@ -9,9 +9,13 @@ come from the frame-store memory controller, which sits in the notch of the L an
 on the notch's two inner edges. The function behind the ports is given in the Naktong-RSE
 specification, and what is seen at the ports and registers in the Naktong-RSE interface.
 
-Figures in these notes name the run they come from. The current release is 1.4 (commit da1fc21,
-release run 32, record run 31), which adds a 140 MHz speed grade on one layout with release 1.3's RTL, outline and
-pins (see `Release 1.4`_). The port timing below is that of 1.4's views (run 31). Release 1.3
+Figures in these notes name the run they come from. The current release is 1.5 (commit 022fab0,
+record run 36). It mends five faults of release 1.4's RTL at the register port, the star table's
+port, the solve's write-back and the allocator, and is laid out again on an outline two rows taller
+than 1.4's, so the pins and straps move (see `Release 1.5`_). The port timing below is that of 1.5's
+views (run 36). Release 1.4 (commit da1fc21, release run 32, record run 31) added a 140 MHz speed
+grade on one layout with release 1.3's RTL, outline and pins (see `Release 1.4`_), and 1.5 keeps
+the grade. Release 1.3
 (run 27, commit 4e72ec5) was a new layout of release 1.2's function with less area and power (see
 `Release 1.3`_), and since its commit 4e72ec5 the abstract's pins also carry antenna figures (see
 `Hand-off views`_). Release 1.2 (run 20) was a metal-only ECO of release 1.1 that gave 40 loader
@@ -23,10 +27,11 @@ Placement in the chip
 
 The outline is a 2:1 rectangle, ``W = 2H``, with its north-east quarter (``W/2`` by ``H/2``)
 removed for the frame-store memory controller. The die, and the size in the abstract, is the
-bounding rectangle ``W`` by ``H``, with the origin at its south-west corner. Release 1.3's outline
-is 2,827.44 by 1,413.72 um, so the notch is 1,413.72 by 706.86 um and its inner corner lies at
-(1,413.72, 706.86). The L itself covers 2.998 mm2. Releases 1.0 to 1.2 had 2,903.04 by
-1,451.52 um, with the inner corner at (1,451.52, 725.76) and 3.160 mm2 in the L.
+bounding rectangle ``W`` by ``H``, with the origin at its south-west corner. Release 1.5's outline
+is 2,842.56 by 1,421.28 um (run 36), so the notch is 1,421.28 by 710.64 um and its inner corner
+lies at (1,421.28, 710.64). The L itself covers 3.030 mm2. Releases 1.3 and 1.4 had 2,827.44 by
+1,413.72 um, with the inner corner at (1,413.72, 706.86) and 2.998 mm2 in the L, and releases 1.0
+to 1.2 had 2,903.04 by 1,451.52 um, with the inner corner at (1,451.52, 725.76) and 3.160 mm2.
 
 The memory controller may abut both inner edges of the notch. Nothing of the block lies in the
 notch, neither cells nor wires nor straps. Its cells stand back 11.52 um from the notch's west edge
@@ -45,8 +50,10 @@ is therefore
 ``A = 1.5*H^2 - (4*my + 2*mx)*H + 4*mx*my``.
 
 ``H`` is then rounded up to a whole number of row pairs (7.56 um), which puts the notch's south
-edge on a row boundary, and ``W`` is ``2H``. Release 1.3's netlist, with shared ties and area
-mapping, gives the size above; a change to the netlist can change it.
+edge on a row boundary, and ``W`` is ``2H``. Release 1.5's netlist gives the size above, with
+52.57% of the L's core area of 2,933,362 um2 taken at the floorplan (run 36). It is slightly larger
+than 1.4's, and the rounding then gives one row pair more. Any change to the netlist can change the
+size.
 
 Blockages and the abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -59,10 +66,11 @@ so the notch is empty in the layout.
 
 The abstract obstructs Metal1 to TopMetal1 over the L with two rectangles on each layer, one south
 of ``H/2`` across the full width and one north of it west of ``W/2``. The notch is left open on
-every layer, and so is TopMetal2. In the release 1.3 abstract, as in 1.2's, the southern rectangle starts 10.71 um
-above the south edge, where the block's lowest shape lies. The abstract's size is still the bounding rectangle, so
-a chip tool that checks macro overlaps by the size alone sees the memory controller in the notch as
-overlapping ``rse``, and must check by obstructions instead.
+every layer, and so is TopMetal2. In the release 1.5 abstract (run 36), as in 1.2's and 1.3's, the
+southern rectangle starts 10.71 um above the south edge, where the block's lowest shape lies. The
+abstract's size is still the bounding rectangle, so a chip tool that checks macro overlaps by the
+size alone sees the memory controller in the notch as overlapping ``rse``, and must check by
+obstructions instead.
 
 Pins
 ----
@@ -89,13 +97,13 @@ clock and reset pins.
      - ``clk``
      - West
      - Metal3
-     - Centred on ``0.75*H``, 5.04 um apart (y = 1,010.10 to 1,105.86 um).
+     - Centred on ``0.75*H``, 5.04 um apart (y = 1,015.56 to 1,111.32 um).
    * - Clocks and resets
      - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
      -
      - West
      - Metal3
-     - From 40 um below ``H/2`` southward, 3.36 um apart (``clk`` at y = 666.96 um).
+     - From 40 um below ``H/2`` southward, 3.36 um apart (``clk`` at y = 670.74 um).
    * - Register port
      - ``cfg_ack``, ``cfg_addr[7:0]``, ``cfg_irq``, ``cfg_rdata[31:0]``, ``cfg_req``,
        ``cfg_wdata[31:0]``, ``cfg_we``
@@ -109,14 +117,14 @@ clock and reset pins.
      - West
      - Metal3
      - South of the register port, at the same pitch (``test_mode`` last, at
-       y = 334.32 um).
+       y = 338.10 um).
    * - Source window stream
      - ``tile_data[63:0]``, ``tile_ready``, ``tile_valid``
      - ``clk``
      - Notch west (``x = W/2``)
      - Metal3
      - From about 21 um above ``H/2`` northward, 2.52 um apart, just above the inner corner
-       (y = 728.28 to 892.08 um).
+       (y = 732.06 to 895.86 um).
    * - Record streams
      - ``rec_in_data[79:0]``, ``rec_in_ready``, ``rec_in_valid``, ``rec_out_data[79:0]``,
        ``rec_out_ready``, ``rec_out_valid``
@@ -124,16 +132,16 @@ clock and reset pins.
      - Notch south (``y = H/2``)
      - Metal2
      - From 30 um east of the bank cluster toward the east end of the edge, at an even pitch that
-       is a multiple of 0.48 um. The ``rec_in`` pins come first (x = 2,189.76 to
-       2,461.92 um), then the ``rec_out`` pins (x = 2,465.28 to 2,737.44 um), 3.36 um apart.
+       is a multiple of 0.48 um. The ``rec_in`` pins come first (x = 2,197.44 to
+       2,469.60 um), then the ``rec_out`` pins (x = 2,472.96 to 2,745.12 um), 3.36 um apart.
 
 The tile pins stay on the notch's west edge just above the inner corner, where the window loader's
-first registers sit. The bank cluster below the inner corner has a gap of 120.96 um between its
+first registers sit. The bank cluster below the inner corner has a gap of 120.91 um between its
 two upper banks, centred under the corner, which holds rows for the loader. The record pins start
 30 um east of the cluster, and their pitch follows from the remaining length of the edge. The
-coordinates above are those of the release 1.3 abstract (run 25), read from its DEF; every pin
-keeps its edge, layer and order from 1.2, and moves with the outline (`Release 1.3`_ lists the
-moves).
+coordinates above are the pin centres of the release 1.5 abstract and final DEF (run 36). Every
+pin keeps its edge, layer and order from 1.2 and moves with the outline (`Release 1.5`_ lists the
+moves from 1.4).
 
 Power
 -----
@@ -144,10 +152,12 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' periphery and arr
 The supply pins are the block's TopMetal1 straps. They run vertically, 2.2 um wide, with ``VDD``
 and ``VSS`` alternating and each net repeating every 75.6 um. West of ``W/2`` they run the full
 height of the core, and east of it they stop just below the notch. The ``VSS`` straps
-lie at ``x = 25.12 + 75.6k`` um and the ``VDD`` straps at ``x = 62.92 + 75.6k`` um, 37 of each
-net in release 1.3 (x up to 2,746.72 and 2,784.52 um): 19 ``VSS`` and 18 ``VDD`` straps run the
-full height, and 18 ``VSS`` and 19 ``VDD`` straps are short. Release 1.2 had 38 of each net. Inside the block the straps feed the Metal1 rails through
-via stacks, and the SRAMs through Metal5 straps that cross the SRAMs' Metal4 supply stripes.
+lie at ``x = 25.12 + 75.6k`` um and the ``VDD`` straps at ``x = 62.92 + 75.6k`` um. Release 1.5
+has 38 ``VSS`` and 37 ``VDD`` straps (x up to 2,822.32 and 2,784.52 um, run 36): 19 ``VSS`` and
+18 ``VDD`` straps run the full height, and 19 of each net are short. Releases 1.3 and 1.4 had 37 of
+each net, one short ``VSS`` strap fewer, and 1.2 had 38 of each. Inside the block the straps feed
+the Metal1 rails through via stacks, and the SRAMs through Metal5 straps that cross the SRAMs'
+Metal4 supply stripes.
 
 We draw nothing of the block on TopMetal2, not even a TopVia2. The chip grid runs on TopMetal2
 (horizontal in the kit) and connects to every TopMetal1 strap of its own net that it crosses, with
@@ -165,8 +175,8 @@ chip grid is taken to reach it. We assume the chip's TopMetal2 straps run east t
 ``VDD`` and one ``VSS`` strap in every 180 um, the ``VDD`` straps at ``y = 45 + 180k`` um and the
 ``VSS`` straps at ``y = 135 + 180k`` um in the block's coordinates. Each crossing with a TopMetal1
 strap of the same net is a feed point. A full-height strap meets eight chip straps of its net and
-a short one four, which gives 220 feed points on ``VDD`` and 224 on ``VSS`` in release 1.3 (228 a
-net in 1.2). ``make power-sources`` writes
+a short one four, which gives 220 feed points on ``VDD`` and 228 on ``VSS`` in release 1.5 (220
+and 224 in 1.3 and 1.4, 228 a net in 1.2). ``make power-sources`` writes
 these points from the power grid into the sign-off configuration, and ``make check-power-sources``
 fails when a committed point is not on a built strap of its net. A chip grid at least this dense,
 at these heights or with more crossings, gives the block's own drop or less.
@@ -176,24 +186,24 @@ at these heights or with more crossings, gives the block's own drop or less.
    :widths: 20 20 20 40
 
    * - Rail
-     - Drop at 120 MHz (run 31)
-     - Drop at 140 MHz (run 31)
+     - Drop at 120 MHz (run 36)
+     - Drop at 140 MHz (run 36)
      - Limit
    * - ``VDD``
      - 0.107% (1.28 mV)
      - 0.124% (1.49 mV)
      - 3%
    * - ``VSS``
-     - 0.093% (1.11 mV)
-     - 0.108% (1.29 mV)
+     - 0.080% (0.96 mV)
+     - 0.093% (1.12 mV)
      - 3%
 
-The block drew 34.6 mW on the workload run at 120 MHz, 7.97 mW of it in the clock network, and
-39.7 mW with 9.23 mW at 140 MHz (run 31). Release 1.3 drew 34.5 and 8.07 mW (run 25), 1.2 39.9 and
-10.2 mW (run 20), and 1.0's tree 52.8 and 22.9 mW (run 12). The 140 MHz figures come from the same
-workload run at 7.143 ns. The analysis
-sees each SRAM through its supply pins in the abstract, so the drop inside the macros is not in
-these figures, and for the SRAMs they are an estimate.
+The block drew 35.0 mW on the workload run at 120 MHz, 8.16 mW of it in the clock network, and
+40.1 mW with 9.45 mW at 140 MHz (run 36). Release 1.4 drew 34.6 and 7.97 mW (run 31), 1.3 34.5 and
+8.07 mW (run 25), 1.2 39.9 and 10.2 mW (run 20), and 1.0's tree 52.8 and 22.9 mW (run 12). The
+140 MHz figures come from the same workload run at 7.143 ns. The analysis sees each SRAM through its
+supply pins in the abstract, so the drop inside the macros is not in these figures, and for the
+SRAMs they are an estimate.
 
 Clocks
 ------
@@ -232,9 +242,10 @@ chip is expected to fit within that uncertainty.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The clock tree check measured these arrivals of ``clk`` at the block's 8,478 registers, with
-extracted parasitics, each register's arrival taken midway between early and late. Release 1.0's
-figures (run 12) are given beside 1.1's (run 16).
+The clock tree check measured these arrivals of ``clk`` at the block's registers (8,478 in these
+releases), with extracted parasitics, each register's arrival taken midway between early and late.
+Release 1.0's figures (run 12) are given beside 1.1's (run 16). Release 1.5's are under
+`Clock latency against 1.4`_.
 
 .. list-table::
    :header-rows: 1
@@ -261,13 +272,14 @@ figures (run 12) are given beside 1.1's (run 16).
      - 1.561 / 1.023 ns
      - 0.353 / 0.188 ns
 
-The skew of ``cfg_clk`` is 0.141 ns at slow in release 1.3 (run 25; 0.133 ns in run 16). Its insertion delay, and that of ``clk`` as the
-timing models give it, are in the clock pin table under `Port timing`_.
+The skew of ``cfg_clk`` at its 85 registers is 0.072 ns at slow in release 1.5 (run 36; 0.141 ns
+in run 25 and 0.133 ns in run 16). Its insertion delay, and that of ``clk`` as the timing models
+give it, are in the clock pin table under `Port timing`_.
 
 The port budgets count from the mean arrival. A chip that times its own registers against these
 budgets must deliver ``clk`` to them about that much later than to the block's ``clk`` pin, that is
-about 2.1 ns at the slow corner and 0.93 ns at the fast one in releases 1.1 and 1.2, and 1.98 and
-0.88 ns in release 1.3 (`Release 1.3`_).
+2.163 ns at the slow corner and 0.958 ns at the fast one in release 1.5 (run 36). Releases 1.1
+and 1.2 had about 2.1 and 0.93 ns, 1.3 had 1.98 and 0.88 ns, and 1.4 had 2.17 and 0.96 ns.
 
 Clock latency from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,9 +336,9 @@ SRAM clock branch
 ``clk`` drives the register tree and a separate early branch, taken off the trunk's last buffer,
 to the clock pins of the five SRAMs. The plan puts that branch about 1.0 ns ahead of the registers'
 mean arrival at the slow corner, because the banks' clock-to-output is long and their input holds
-are large. In run 16 the lead came out at 0.830 to 1.000 ns at the slow corner and 0.362 to 0.418
-ns at the fast one, and setup and hold at the SRAMs passed. The branch is internal and changes
-nothing at the ports.
+are large. In run 36 the lead came out at 1.125 to 1.188 ns at the banks and 1.074 ns at the star
+table at the slow corner, and at 0.491 to 0.512 ns and 0.494 ns at the fast one, and setup and hold
+at the SRAMs passed. The branch is internal and changes nothing at the ports.
 
 Port timing
 -----------
@@ -403,13 +415,13 @@ Figures of the timing models
 
 The tables between the two markers below are written by ``make port-timing`` from the Liberty
 models and the functional constraints in the views folder, and are replaced whenever it runs.
-The figures now there come from run 31 (commit 8fbfa84), the record run of release 1.4. Release
-1.3's (run 25) are compared with 1.2's under `Release 1.3`_, and the clock insertion against 1.3's
-under `Release 1.4`_.
+The figures now there come from run 36 (commit 022fab0), the record run of release 1.5, and are
+compared with 1.4's under `Release 1.5`_. Release 1.3's (run 25) are compared with 1.2's under
+`Release 1.3`_.
 
 .. port-timing: begin
 
-The figures below are read from the Liberty models of run 31, commit 8fbfa84, at the corners slow
+The figures below are read from the Liberty models of run 36, commit 022fab0, at the corners slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each cell gives the slow / typical
 / fast figures in ns. Setup and hold are the worst pin of the row, and clock to output is read at
 the load that the block's constraints put on the pin (10 fF). The budgets are the maximum port
@@ -428,37 +440,37 @@ ns. A figure that the model does not give is marked --.
    * - ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data[15:0]``
      - ``clk``
      - 4.2
-     - -0.995 / -0.663 / -0.480
-     - 1.245 / 0.825 / 0.582
+     - -0.978 / -0.663 / -0.474
+     - 1.244 / 0.806 / 0.570
    * - ``tile_valid``, ``tile_data[63:0]``
      - ``clk``
      - 2.9
-     - -0.446 / -0.367 / -0.308
-     - 1.247 / 0.821 / 0.580
+     - -0.344 / -0.315 / -0.281
+     - 1.305 / 0.868 / 0.618
    * - ``rec_in_valid``, ``rec_in_data[79:0]``
      - ``clk``
      - 2.9
-     - -0.894 / -0.596 / -0.434
-     - 1.255 / 0.816 / 0.564
+     - -1.032 / -0.680 / -0.490
+     - 1.327 / 0.862 / 0.607
    * - ``rec_out_ready``
      - ``clk``
      - 2.9
-     - 1.073 / 0.584 / 0.317
-     - 1.159 / 0.766 / 0.548
+     - 0.926 / 0.502 / 0.264
+     - 1.264 / 0.835 / 0.609
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 0.417 / 0.252 / 0.154
-     - -0.081 / -0.048 / -0.036
+     - 0.319 / 0.199 / 0.123
+     - -0.110 / -0.065 / -0.045
    * - ``rst_n``
      - ``clk``
      - none, asynchronous
-     - -1.690 / -1.081 / -0.743
+     - -1.678 / -1.077 / -0.738
      - -- / -- / --
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - none, asynchronous
-     - -0.268 / -0.172 / -0.116
+     - -0.299 / -0.190 / -0.128
      - -- / -- / --
    * - ``scan_en``, ``test_mode``
      -
@@ -468,13 +480,13 @@ ns. A figure that the model does not give is marked --.
    * - ``scan_in[7:0]``
      - ``clk``
      - 3.5715
-     - -0.652 / -0.489 / -0.379
-     - 1.331 / 0.879 / 0.643
+     - -0.778 / -0.541 / -0.391
+     - 1.246 / 0.882 / 0.659
    * - ``scan_in[8]``
      - ``cfg_clk``
      - 16.6665
-     - -0.105 / -0.090 / -0.072
-     - 0.244 / 0.167 / 0.127
+     - -0.147 / -0.106 / -0.084
+     - 0.278 / 0.183 / 0.137
 
 .. list-table::
    :header-rows: 1
@@ -488,33 +500,33 @@ ns. A figure that the model does not give is marked --.
    * - ``tile_ready``
      - ``clk``
      - 3.3
-     - 3.040 / 1.900 / 1.282
-     - 3.154 / 1.978 / 1.324
+     - 3.970 / 2.461 / 1.645
+     - 4.238 / 2.653 / 1.748
    * - ``rec_in_ready``
      - ``clk``
      - 3.3
-     - 2.669 / 1.687 / 1.145
-     - 2.737 / 1.731 / 1.170
+     - 2.696 / 1.713 / 1.175
+     - 2.744 / 1.743 / 1.195
    * - ``rec_out_valid``, ``rec_out_data[79:0]``
      - ``clk``
      - 3.3
-     - 2.592 / 1.655 / 1.131
-     - 3.104 / 1.949 / 1.301
+     - 2.577 / 1.647 / 1.136
+     - 3.083 / 1.944 / 1.314
    * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 1.124 / 0.701 / 0.467
-     - 1.422 / 0.879 / 0.578
+     - 1.161 / 0.722 / 0.480
+     - 1.398 / 0.865 / 0.570
    * - ``scan_out[7:0]``
      - ``clk``
      - 3.5715
-     - 2.849 / 1.820 / 1.230
-     - 3.435 / 2.143 / 1.414
+     - 2.802 / 1.763 / 1.187
+     - 3.577 / 2.235 / 1.474
    * - ``scan_out[8]``
      - ``cfg_clk``
      - 16.6665
-     - 1.553 / 0.945 / 0.616
-     - 1.606 / 0.982 / 0.635
+     - 1.495 / 0.913 / 0.598
+     - 1.544 / 0.948 / 0.616
 
 .. list-table::
    :header-rows: 1
@@ -525,22 +537,22 @@ ns. A figure that the model does not give is marked --.
      - Insertion delay, earliest sink (slow / typical / fast)
      - Insertion delay, latest sink (slow / typical / fast)
    * - ``clk``
-     - 24.7 / 25.2 / 26.1
-     - 0.992 / 0.635 / 0.439
-     - 2.311 / 1.509 / 1.058
+     - 23.3 / 24.0 / 25.0
+     - 0.908 / 0.592 / 0.419
+     - 2.329 / 1.548 / 1.093
    * - ``cfg_clk``
-     - 36.6 / 35.8 / 35.4
-     - 0.574 / 0.363 / 0.242
-     - 0.705 / 0.443 / 0.300
+     - 47.6 / 45.7 / 44.1
+     - 0.591 / 0.373 / 0.248
+     - 0.695 / 0.438 / 0.297
 
 .. port-timing: end
 
 The models count from the block's clock pin, with the block's own clock tree inside every arc,
 while the budgets count from the mean arrival at the registers. With ``T`` the period and ``L``
-the mean arrival (for ``clk`` in run 25, 1.978 ns at slow and 0.881 ns at fast), an input keeps its
+the mean arrival (for ``clk`` in run 36, 2.163 ns at slow and 0.958 ns at fast), an input keeps its
 budget ``B`` when its setup is at most ``T - L - B`` and its hold at most ``L``. An output keeps its
 budget when its clock to output is at most ``T + L - B``. For example, the pixel inputs at the slow
-corner must meet a setup of at most 8.333 - 1.978 - 4.2 = 2.155 ns, and the model gives a negative
+corner must meet a setup of at most 8.333 - 2.163 - 4.2 = 1.970 ns, and the model gives a negative
 setup there, since the block's own tree delays the capturing clock by about 2 ns.
 
 OpenSTA writes the models with the constraints' port delays, loads and derates set aside, and the
@@ -608,17 +620,18 @@ west edge. Every flip-flop shifts on the rising edge of its clock.
 
    * - Chains
      - Clock
-     - Length (run 25, as in run 20)
+     - Length (run 36)
    * - 0 to 7
      - ``clk``
-     - 1,059 or 1,060 flip-flops each, 8,478 in all
+     - 1,077 or 1,078 flip-flops each, 8,621 in all
    * - 8
      - ``cfg_clk``
-     - 83 flip-flops
+     - 85 flip-flops
 
 The lengths and order follow each run's stitching. At the 25 MHz shift rate one load of the longest
-chain takes 1,060 cycles, or 42.4 us. Chain 8 holds every ``cfg_clk`` flip-flop, and the RTL has 85
-of them, two more than run 25 stitched, for the register port's ready synchronizer.
+chain takes 1,078 cycles, or 43.12 us. Release 1.4 had 8,478 ``clk`` and 83 ``cfg_clk``
+flip-flops. Chain 8 holds every ``cfg_clk`` flip-flop, and its two more in 1.5 are the register
+port's ready synchronizer.
 
 In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` high. ``scan_en``
 selects the scan input of every flip-flop and opens every clock gate through its test enable.
@@ -689,7 +702,7 @@ Hand-off views
 
 The views are built by make. Both targets first run the flow from synthesis to ``make final``,
 which writes the final database and its DEF (``build/rse/final.def``). A stage whose inputs have
-not changed since its last run is skipped. These are release 1.3's views.
+not changed since its last run is skipped. These are release 1.5's views (run 36).
 
 .. list-table::
    :header-rows: 1
@@ -723,9 +736,9 @@ not changed since its last run is skipped. These are release 1.3's views.
      - Written from the final database.
    * - Constraints (SDC)
      - ``make views``
-     - ``rse_func.sdc`` and ``rse_shift.sdc`` in ``build/rse/views``
+     - ``rse_func.sdc``, ``rse_func_120.sdc`` and ``rse_shift.sdc`` in ``build/rse/views``
      - Each mode's constraints as OpenSTA read them on the final database, in a session of its
-       own.
+       own. The two functional files differ in the ``clk`` period (see `Selecting the grade`_).
 
 The GDS needs no other layout. Its top cell is ``rse``. It contains filler cells but no metal
 fill, so the chip's fill step must cover the block as well.
@@ -765,7 +778,8 @@ nominal, and writes the corner's SPEF with its capacitance unit scaled as in the
 is left as extracted. These are the factors of sign-off's own parasitics. The kit characterizes its
 SRAMs' fast corner at -55 C only, so that view is used beside the cells at -40 C. The block is
 closed at the slow and fast corners, and the typical views serve typical timing only. The models
-carry no power data, so the chip's power budget takes the 34.5 mW of run 25 given under `IR drop`_.
+carry no power data, so the chip's power budget takes the 35.0 mW of run 36 (40.1 mW at 140 MHz)
+given under `IR drop`_.
 
 Each model is a cell ``rse`` in a library named after its corner (``rse_slow`` and so on). The
 SDC's driving cells and the clock source latency are left out of the models, so every arc starts at
@@ -779,7 +793,7 @@ The abstract's pins are the signal pins of the pin table and the TopMetal1 strap
 OpenROAD's abstract writer gives the pins no antenna figures, so a chip router would check the nets
 that cross the block's edge without the block's side of them. ``flow/abstract_antenna.py`` adds
 them from the final database, in the form that the kit's SRAM abstracts use, on the pin's own layer
-(Metal2 or Metal3).
+(Metal2 or Metal3). The table gives the figures of run 36.
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +804,7 @@ them from the final database, in the form that the kit's SRAM abstracts use, on 
      - Value
    * - ``ANTENNAGATEAREA``
      - 224 inputs
-     - 0.1092 to 1.4508 um2 (``cfg_clk``), every cell input on the port's net
+     - 0.1092 to 1.4508 um2 (``clk`` and ``cfg_clk``), every cell input on the port's net
    * - ``ANTENNADIFFAREA``
      - 224 inputs
      - 2.0154 um2, the port diode (``sg13g2_antennanp``) that every input carries
@@ -799,12 +813,12 @@ them from the final database, in the form that the kit's SRAM abstracts use, on 
      - 0.7086 or 1.4136 um2, the port buffer's output
    * - ``ANTENNAPARTIALMETALAREA``
      - all 350
-     - the block's own wire on the pin's layer, at most 45.22 um2 (``tile_valid``)
+     - the block's own wire on the pin's layer, at most 21.39 um2 (``tile_data[8]``)
 
 The wire area counts each routed segment as its length plus one width, times the layer's width,
 and leaves out vias and the router's small patches. Every input's diode protects the chip's wire
-up to the pin. The figures came into the views after release 1.3's layout was signed off, and the
-layout, models, parasitics, netlists and constraints are unchanged by them.
+up to the pin. The figures came into the views after release 1.3's layout was signed off, and they
+changed nothing else in the views.
 
 Release 1.2
 -----------
@@ -913,9 +927,10 @@ moves with it. A chip top built on 1.2's views must take these changes:
 Pins keep their edge, layer, order and pitch rule; only the coordinates move, with the outline and
 with the record pins' pitch, which follows from the shorter edge. The chip grid's straps keep their
 heights (``VDD`` at ``y = 45 + 180k``, ``VSS`` at ``y = 135 + 180k`` um in the block's
-coordinates), so a chip grid that fed 1.2 feeds 1.3 at the crossings above. The committed points in
-``signoff/rse.toml`` are written by ``make power-sources`` from the 1.3 grid; ``make
-check-power-sources`` fails on 1.2's 456 points, 12 of which lie on no strap of the 1.3 block.
+coordinates), so a chip grid that fed 1.2 feeds 1.3 at the crossings above. For 1.3 the committed
+points of the sign-off configuration were written by ``make power-sources`` from the 1.3 grid, and
+``make check-power-sources`` failed on 1.2's 456 points, 12 of which lie on no strap of the 1.3
+block.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -954,9 +969,8 @@ Release 1.2's figures are 1.1's (run 16), which the 1.2 ECO kept within 1 ps. Th
 still count from the mean arrival, so a chip top balanced on 1.2's views must deliver ``clk`` to its
 own registers 0.119 ns earlier than for 1.2 at the slow corner and 0.047 ns earlier at the fast
 one (the block's registers now clock that much sooner after its ``clk`` pin), or deliver it to the
-block's pin that much later. The timing models' figures at the pins are under
-`Figures of the timing models`_, written from run 25's views; against 1.2's (run 16's, which
-1.2's functional models equal) they move as follows (slow / fast, in ns):
+block's pin that much later. Run 25's timing models, against 1.2's (run 16's, which 1.2's
+functional models equal), move as follows at the pins (slow / fast, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -1030,7 +1044,7 @@ Port timing at both grades
 The port budgets are in nanoseconds and do not follow the period, so the grade only takes room
 from the chip's side of each path. The table gives the room that is left at each port once the
 budget and the model's own figure are taken from the period, counted from the registers' mean
-clock arrival as the budgets are (run 31: 2.174 ns at slow and 0.959 ns at fast). For an input it
+clock arrival as the budgets are (run 36: 2.163 ns at slow and 0.958 ns at fast). For an input it
 is ``T - mean - budget - setup``, and for an output ``T + mean - budget - clock to output`` at the
 slowest pin. The figures of the models are under `Figures of the timing models`_. Holds do not
 depend on the period and are as listed there.
@@ -1045,36 +1059,36 @@ depend on the period and are as listed there.
      - Room at 140 MHz, ns (slow / fast)
    * - ``pix_*`` inputs
      - 4.2
-     - 2.954 / 3.654
-     - 1.764 / 2.464
+     - 2.948 / 3.649
+     - 1.758 / 2.459
    * - ``tile_valid``, ``tile_data`` inputs
      - 2.9
-     - 3.705 / 4.782
-     - 2.515 / 3.592
+     - 3.614 / 4.756
+     - 2.424 / 3.566
    * - ``rec_in_valid``, ``rec_in_data`` inputs
      - 2.9
-     - 4.153 / 4.908
-     - 2.963 / 3.718
+     - 4.302 / 4.965
+     - 3.112 / 3.775
    * - ``rec_out_ready`` input
      - 2.9
-     - 2.186 / 4.157
-     - 0.996 / 2.967
+     - 2.344 / 4.211
+     - 1.154 / 3.021
    * - ``tile_ready`` output
      - 3.3
-     - 4.053 / 4.668
-     - 2.863 / 3.478
+     - 2.958 / 4.243
+     - 1.768 / 3.053
    * - ``rec_in_ready`` output
      - 3.3
-     - 4.470 / 4.822
-     - 3.280 / 3.632
+     - 4.452 / 4.796
+     - 3.262 / 3.606
    * - ``rec_out_valid``, ``rec_out_data`` outputs
      - 3.3
-     - 4.103 / 4.691
-     - 2.913 / 3.501
+     - 4.113 / 4.677
+     - 2.923 / 3.487
 
 ``rec_out_ready``, which drives the output stage's load enables, keeps the least room at 140 MHz,
-about 1.0 ns at slow. Every budget of the specification holds at both grades, as the ``sdc`` and
-``slack`` checks of both configurations show.
+about 1.2 ns at slow, followed by ``tile_ready`` at about 1.8 ns. Every budget of the specification
+holds at both grades, as the ``sdc`` and ``slack`` checks of both configurations show (run 36).
 
 Clock latency against 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1111,16 +1125,187 @@ run 31) moves as follows, in ns:
 
 A chip top balanced on 1.3's views must deliver ``clk`` to its own registers 0.196 ns later at
 the slow corner and 0.078 ns later at the fast one than for 1.3, or the block's pin that much
-earlier. The models' ``clk`` insertion delay at the latest sink is 2.311 ns at slow and 1.058 ns at
-fast (1.3: 2.124 and 0.980 ns).
+earlier. The 1.4 models' ``clk`` insertion delay at the latest sink was 2.311 ns at slow and
+1.058 ns at fast (1.3: 2.124 and 0.980 ns).
+
+Release 1.5
+-----------
+
+Release 1.5 mends five faults of release 1.4's RTL, each shown by a failing test, and three more
+that a review of the change found (the specification's "RTL freeze" and the design review's
+"After release 1.4"). The changes lie in the register port, the star table's port, the solve's
+write-back and the allocator. The ports, their budgets, the register map and both grades are
+1.4's, and the views keep their names. The mended netlist is slightly larger, so the floorplan's
+rule gives one row pair more, and the block is laid out again on the taller outline. A chip top
+built on 1.4's views must take these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - 1.4 (run 31)
+     - 1.5 (run 36)
+   * - Die (``W`` by ``H``)
+     - 2,827.44 by 1,413.72 um
+     - 2,842.56 by 1,421.28 um
+   * - Notch, inner corner
+     - 1,413.72 by 706.86 um, at (1,413.72, 706.86)
+     - 1,421.28 by 710.64 um, at (1,421.28, 710.64)
+   * - Pixel pins, west edge
+     - y = 1,010.10 to 1,105.86 um
+     - y = 1,015.56 to 1,111.32 um
+   * - Clock and reset pins, west edge
+     - ``clk`` at y = 666.96 um
+     - ``clk`` at y = 670.74 um
+   * - Register port and test pins, west edge
+     - down to ``test_mode`` at y = 334.32 um
+     - down to ``test_mode`` at y = 338.10 um
+   * - Tile pins, notch west edge
+     - x = 1,413.72 um, y = 728.28 to 892.08 um
+     - x = 1,421.28 um, y = 732.06 to 895.86 um
+   * - Record pins, notch south edge
+     - y = 706.86 um, x = 2,189.76 to 2,737.44 um
+     - y = 710.64 um, x = 2,197.44 to 2,745.12 um
+   * - TopMetal1 straps
+     - 37 a net, up to x = 2,746.72 (``VSS``) and 2,784.52 um (``VDD``)
+     - 38 ``VSS`` and 37 ``VDD``, up to x = 2,822.32 (``VSS``) and 2,784.52 um (``VDD``)
+   * - IR feed points (assumed chip grid)
+     - 220 on ``VDD``, 224 on ``VSS``
+     - 220 on ``VDD``, 228 on ``VSS``
+   * - Workload power at 120 / 140 MHz
+     - 34.6 / 39.7 mW, 7.97 / 9.23 mW of it in the clock network
+     - 35.0 / 40.1 mW, 8.16 / 9.45 mW of it in the clock network
+
+Every pin keeps its edge, layer, order and pitch, and moves with the outline. The record pins keep
+their pitch of 3.36 um, so they move 7.68 um east and 3.78 um north. The straps keep their places,
+and the one strap that the wider die adds is a short ``VSS`` strap at x = 2,822.32 um. The chip
+grid's straps keep their heights, so a chip grid that fed 1.4 feeds 1.5 at the same crossings and
+at the four on that strap. The committed points are written by ``make power-sources`` from 1.5's
+grid, and ``make check-power-sources`` passes on run 36's final database with every crossed strap
+fed.
+
+Register port and star table across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol at the register port is 1.4's, but its outcomes across a core reset are now fixed
+(the Naktong-RSE interface, sections Register port and Resets):
+
+- A transfer whose acknowledge had already entered the port's synchronizer when ``rst_n`` falls
+  completes with the data read before the reset and is not performed again. In 1.4 the port held
+  its request until ``cfg_req`` fell, so a write of ``CTRL``, ``CLIP_K2`` or ``COEF`` acknowledged
+  just before a core reset was performed again after it.
+- After a core reset the core takes register requests only once its ready level has crossed to
+  ``cfg_clk`` and back. The first transfer after the release is acknowledged at most 13
+  ``cfg_clk`` cycles after it, and only while both clocks run.
+- ``cfg_ack`` rises at most 8 ``cfg_clk`` cycles after ``cfg_req``, or 30 for a star table entry,
+  and falls at most 3 cycles after ``cfg_req`` falls. A register write to an entry that the
+  solve's write-back holds waits for up to 18 ``clk`` cycles. The worst figures in run 36's bench
+  at 120 MHz are 8 cycles to the rise for a register and 22 for a star table entry, 2 to the fall,
+  and 9 from a core reset's release.
+
+The star table keeps its contents through both resets, also when a core reset meets a masked write
+of the write-back or a waiting host write. The table port's registers take the core reset through
+a synchronizer of their own, so the macro's pins move only after ``clk`` edges, and in test mode a
+reset pulse with ``clk`` stopped clears them directly. The window banks' contents are not kept
+through a core reset, and the warp loads them again before use. None of this changes the pins or
+the protocol, so the chip top needs no change for it.
+
+Clock latency against 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is rebuilt on the taller die. The registers' clock arrival relative to the ``clk`` pin
+(``make check-clocks``, extracted, run 36) moves as follows, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Mean, 1.4 / 1.5
+     - Earliest, 1.4 / 1.5
+     - Latest, 1.4 / 1.5
+     - Skew, 1.4 / 1.5
+   * - slow
+     - 2.174 / 2.163
+     - 1.986 / 2.008
+     - 2.345 / 2.361
+     - 0.358 / 0.354
+   * - typical
+     - 1.395 / 1.390
+     - 1.270 / 1.291
+     - 1.522 / 1.549
+     - 0.252 / 0.257
+   * - fast
+     - 0.959 / 0.958
+     - 0.870 / 0.880
+     - 1.061 / 1.087
+     - 0.191 / 0.207
+
+The mean arrival moves by 11 ps at slow and 1 ps at fast, so a chip top balanced on 1.4's views
+needs no change to its clock. The models' figures at the pins move as follows (slow / fast, in ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - 1.4
+     - 1.5
+   * - ``clk`` insertion delay, latest sink
+     - 2.311 / 1.058
+     - 2.329 / 1.093
+   * - ``tile_ready``, clock to output, slowest pin
+     - 3.154 / 1.324
+     - 4.238 / 1.748
+   * - ``rec_out_valid``, ``rec_out_data``, clock to output, fastest / slowest pin, slow
+     - 2.592 / 3.104
+     - 2.577 / 3.083
+   * - ``rec_out_valid``, ``rec_out_data``, clock to output, fastest / slowest pin, fast
+     - 1.131 / 1.301
+     - 1.136 / 1.314
+   * - ``pix_*`` input hold
+     - 1.245 / 0.582
+     - 1.244 / 0.570
+   * - ``tile_*`` input hold
+     - 1.247 / 0.580
+     - 1.305 / 0.618
+   * - ``rec_in_*`` input hold
+     - 1.255 / 0.564
+     - 1.327 / 0.607
+   * - ``rec_out_ready`` input setup
+     - 1.073 / 0.317
+     - 0.926 / 0.264
+
+``tile_ready`` comes 1.08 ns later at slow and 0.42 ns later at fast, which takes the same amount
+from the memory controller's room on that pin (2.958 ns at slow at 120 MHz and 1.768 ns at 140 MHz,
+see `Port timing at both grades`_). The input holds on the tile and record streams grow by up to
+0.07 ns at slow and 0.04 ns at fast. The other figures move by less than 0.04 ns, except
+``rec_out_ready``, whose setup falls by 0.15 ns at slow.
+
+Latencies in cycles
+~~~~~~~~~~~~~~~~~~~
+
+The latencies in cycles are 1.4's, so the frame store's fetch-ahead and the host's solve timing
+need no change. In run 36's bench the warp-and-stack pipeline answers 9 to 11 cycles after
+coordinate issue at both grades, as in 1.4. The solve cases that 1.4's bench measured take the same
+cycles, at most 1,106 at 120 MHz and 1,108 at 140 MHz (``solve_r4``). The bench of 1.5 adds a
+solve-time test on a full table of 64 ``VALID`` entries at the least frame gap (in the
+``writeback_conflicts`` run), which raises ``cfg_irq`` 1,250 cycles after the frame's last pixel at
+120 MHz and 1,251 at 140 MHz. That is now the worst solve that the bench measures, within the
+specification's 2,000 cycles.
 
 State of closure
 ----------------
 
-The budgets and limits in these notes are what the block is closed to. Run 31 built release 1.4's
-views and ran both sign-off configurations and every project script to SIGNOFF PASS, at 120 MHz
-against the specification and at 140 MHz as the grade. The release run, run 32 (commit da1fc21),
-built them again from an empty build folder with the release bars to SIGNOFF PASS in both
-configurations with every script passing, byte for byte the same views. The README gives which
-targets are met and what is open. Release 1.3's views build from commit 4e72ec5 and release 1.2's
-from commit 8f6adf6.
+The budgets and limits in these notes are what the block is closed to. Run 36 built release 1.5's
+views from a clean checkout of commit 022fab0 and an empty build folder, and ran both sign-off
+configurations with the record bars, at 120 MHz against the specification and at 140 MHz as the
+grade. Both gave SIGNOFF PASS, with DRC and LVS clean. Every project script passed except ``make
+check-clocks``, which fails on one figure: the clock pin slew at typical reaches 168.8 ps at one
+clock gate (``u_warp_stack.u_loader.u_origin_gate``), one of 8,798 clock pins, against its limit of
+130 ps. Its insertion delay, skew and SRAM leads pass. Release 1.5 is not signed off while that
+figure fails. The README gives which targets are met and what is open. Release 1.4's views build
+from commit da1fc21, whose release run (run 32) gave SIGNOFF PASS in both configurations with every
+script passing. Release 1.3's views build from commit 4e72ec5 and release 1.2's from commit
+8f6adf6.
