@@ -335,3 +335,21 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations
      - not read
      - ``35_balance_built_1_5.rst``
+   * - 36
+     - Release 1.5 from a clean checkout and an empty build folder (022fab0): SIGNOFF PASS for ``rse`` and ``rse_140``, every script passing but ``check-clocks`` (one clock gate pin at 168.8 ps against 130 ps)
+     - +0.182 (``rse_140``), +1.372 (``rse``), sign-off
+     - 0.00
+     - +0.204 slow, +0.070 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna, KLayout deck clean (extra rules left out), LVS clean
+     - 1.12 (sign-off's cell area)
+     - ``36_release_build_1_5.rst``
+   * - 37
+     - Run 36's routed database through the ECO of 9aed889 (slow-edge buffers on gates and stand-ins), stopped in its third round
+     - +0.061 after the second round (flow, 140 MHz)
+     - not read
+     - +0.203 slow, +0.037 fast after the second round (flow)
+     - 0
+     - not read
+     - not read
+     - ``37_slew_buffers_1_5.rst``
