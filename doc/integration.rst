@@ -9,11 +9,11 @@ come from the frame-store memory controller, which sits in the notch of the L an
 on the notch's two inner edges. The function behind the ports is given in the Naktong-RSE
 specification, and what is seen at the ports and registers in the Naktong-RSE interface.
 
-Figures in these notes name the run they come from. The current release is 1.5 (commit 022fab0,
-record run 36). It mends five faults of release 1.4's RTL at the register port, the star table's
+Figures in these notes name the run they come from. The current release is 1.5 (commit 79b521e,
+record run 38, on run 36's build up to detailed routing). It mends five faults of release 1.4's RTL at the register port, the star table's
 port, the solve's write-back and the allocator, and is laid out again on an outline two rows taller
 than 1.4's, so the pins and straps move (see `Release 1.5`_). The port timing below is that of 1.5's
-views (run 36). Release 1.4 (commit da1fc21, release run 32, record run 31) added a 140 MHz speed
+views (run 38). Release 1.4 (commit da1fc21, release run 32, record run 31) added a 140 MHz speed
 grade on one layout with release 1.3's RTL, outline and pins (see `Release 1.4`_), and 1.5 keeps
 the grade. Release 1.3
 (run 27, commit 4e72ec5) was a new layout of release 1.2's function with less area and power (see
@@ -186,20 +186,20 @@ at these heights or with more crossings, gives the block's own drop or less.
    :widths: 20 20 20 40
 
    * - Rail
-     - Drop at 120 MHz (run 36)
-     - Drop at 140 MHz (run 36)
+     - Drop at 120 MHz (run 38)
+     - Drop at 140 MHz (run 38)
      - Limit
    * - ``VDD``
-     - 0.107% (1.28 mV)
-     - 0.124% (1.49 mV)
+     - 0.108% (1.29 mV)
+     - 0.126% (1.51 mV)
      - 3%
    * - ``VSS``
-     - 0.080% (0.96 mV)
-     - 0.093% (1.12 mV)
+     - 0.081% (0.98 mV)
+     - 0.094% (1.13 mV)
      - 3%
 
-The block drew 35.0 mW on the workload run at 120 MHz, 8.16 mW of it in the clock network, and
-40.1 mW with 9.45 mW at 140 MHz (run 36). Release 1.4 drew 34.6 and 7.97 mW (run 31), 1.3 34.5 and
+The block drew 35.2 mW on the workload run at 120 MHz, 8.44 mW of it in the clock network, and
+40.4 mW with 9.78 mW at 140 MHz (run 38). Release 1.4 drew 34.6 and 7.97 mW (run 31), 1.3 34.5 and
 8.07 mW (run 25), 1.2 39.9 and 10.2 mW (run 20), and 1.0's tree 52.8 and 22.9 mW (run 12). The
 140 MHz figures come from the same workload run at 7.143 ns. The analysis sees each SRAM through its
 supply pins in the abstract, so the drop inside the macros is not in these figures, and for the
@@ -272,13 +272,13 @@ Release 1.0's figures (run 12) are given beside 1.1's (run 16). Release 1.5's ar
      - 1.561 / 1.023 ns
      - 0.353 / 0.188 ns
 
-The skew of ``cfg_clk`` at its 85 registers is 0.072 ns at slow in release 1.5 (run 36; 0.141 ns
+The skew of ``cfg_clk`` at its 85 registers is 0.069 ns at slow in release 1.5 (run 38; 0.141 ns
 in run 25 and 0.133 ns in run 16). Its insertion delay, and that of ``clk`` as the timing models
 give it, are in the clock pin table under `Port timing`_.
 
 The port budgets count from the mean arrival. A chip that times its own registers against these
 budgets must deliver ``clk`` to them about that much later than to the block's ``clk`` pin, that is
-2.163 ns at the slow corner and 0.958 ns at the fast one in release 1.5 (run 36). Releases 1.1
+2.189 ns at the slow corner and 0.969 ns at the fast one in release 1.5 (run 38). Releases 1.1
 and 1.2 had about 2.1 and 0.93 ns, 1.3 had 1.98 and 0.88 ns, and 1.4 had 2.17 and 0.96 ns.
 
 Clock latency from release 1.1
@@ -336,8 +336,8 @@ SRAM clock branch
 ``clk`` drives the register tree and a separate early branch, taken off the trunk's last buffer,
 to the clock pins of the five SRAMs. The plan puts that branch about 1.0 ns ahead of the registers'
 mean arrival at the slow corner, because the banks' clock-to-output is long and their input holds
-are large. In run 36 the lead came out at 1.125 to 1.188 ns at the banks and 1.074 ns at the star
-table at the slow corner, and at 0.491 to 0.512 ns and 0.494 ns at the fast one, and setup and hold
+are large. In run 38 the lead came out at 1.143 to 1.207 ns at the banks and 1.096 ns at the star
+table at the slow corner, and at 0.497 to 0.520 ns and 0.504 ns at the fast one, and setup and hold
 at the SRAMs passed. The branch is internal and changes nothing at the ports.
 
 Port timing
@@ -415,13 +415,13 @@ Figures of the timing models
 
 The tables between the two markers below are written by ``make port-timing`` from the Liberty
 models and the functional constraints in the views folder, and are replaced whenever it runs.
-The figures now there come from run 36 (commit 022fab0), the record run of release 1.5, and are
+The figures now there come from run 38 (commit 79b521e), the record run of release 1.5, and are
 compared with 1.4's under `Release 1.5`_. Release 1.3's (run 25) are compared with 1.2's under
 `Release 1.3`_.
 
 .. port-timing: begin
 
-The figures below are read from the Liberty models of run 36, commit 022fab0, at the corners slow
+The figures below are read from the Liberty models of run 38, commit 79b521e, at the corners slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each cell gives the slow / typical
 / fast figures in ns. Setup and hold are the worst pin of the row, and clock to output is read at
 the load that the block's constraints put on the pin (10 fF). The budgets are the maximum port
@@ -440,37 +440,37 @@ ns. A figure that the model does not give is marked --.
    * - ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data[15:0]``
      - ``clk``
      - 4.2
-     - -0.978 / -0.663 / -0.474
-     - 1.244 / 0.806 / 0.570
+     - -1.067 / -0.719 / -0.516
+     - 1.344 / 0.869 / 0.607
    * - ``tile_valid``, ``tile_data[63:0]``
      - ``clk``
      - 2.9
-     - -0.344 / -0.315 / -0.281
-     - 1.305 / 0.868 / 0.618
+     - -0.339 / -0.314 / -0.283
+     - 1.346 / 0.889 / 0.632
    * - ``rec_in_valid``, ``rec_in_data[79:0]``
      - ``clk``
      - 2.9
-     - -1.032 / -0.680 / -0.490
-     - 1.327 / 0.862 / 0.607
+     - -1.034 / -0.685 / -0.497
+     - 1.358 / 0.879 / 0.615
    * - ``rec_out_ready``
      - ``clk``
      - 2.9
-     - 0.926 / 0.502 / 0.264
-     - 1.264 / 0.835 / 0.609
+     - 0.918 / 0.496 / 0.260
+     - 1.264 / 0.835 / 0.608
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 0.319 / 0.199 / 0.123
+     - 0.316 / 0.197 / 0.122
      - -0.110 / -0.065 / -0.045
    * - ``rst_n``
      - ``clk``
      - none, asynchronous
-     - -1.678 / -1.077 / -0.738
+     - -1.775 / -1.138 / -0.781
      - -- / -- / --
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - none, asynchronous
-     - -0.299 / -0.190 / -0.128
+     - -0.301 / -0.192 / -0.129
      - -- / -- / --
    * - ``scan_en``, ``test_mode``
      -
@@ -480,8 +480,8 @@ ns. A figure that the model does not give is marked --.
    * - ``scan_in[7:0]``
      - ``clk``
      - 3.5715
-     - -0.778 / -0.541 / -0.391
-     - 1.246 / 0.882 / 0.659
+     - -0.796 / -0.542 / -0.392
+     - 1.354 / 0.949 / 0.706
    * - ``scan_in[8]``
      - ``cfg_clk``
      - 16.6665
@@ -500,33 +500,33 @@ ns. A figure that the model does not give is marked --.
    * - ``tile_ready``
      - ``clk``
      - 3.3
-     - 3.970 / 2.461 / 1.645
-     - 4.238 / 2.653 / 1.748
+     - 4.349 / 2.674 / 1.781
+     - 4.635 / 2.875 / 1.883
    * - ``rec_in_ready``
      - ``clk``
      - 3.3
-     - 2.696 / 1.713 / 1.175
-     - 2.744 / 1.743 / 1.195
+     - 2.694 / 1.712 / 1.174
+     - 2.742 / 1.742 / 1.193
    * - ``rec_out_valid``, ``rec_out_data[79:0]``
      - ``clk``
      - 3.3
-     - 2.577 / 1.647 / 1.136
-     - 3.083 / 1.944 / 1.314
+     - 2.578 / 1.649 / 1.138
+     - 3.123 / 1.965 / 1.326
    * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 1.161 / 0.722 / 0.480
-     - 1.398 / 0.865 / 0.570
+     - 1.164 / 0.724 / 0.480
+     - 1.399 / 0.866 / 0.571
    * - ``scan_out[7:0]``
      - ``clk``
      - 3.5715
-     - 2.802 / 1.763 / 1.187
-     - 3.577 / 2.235 / 1.474
+     - 2.798 / 1.763 / 1.186
+     - 3.634 / 2.275 / 1.506
    * - ``scan_out[8]``
      - ``cfg_clk``
      - 16.6665
-     - 1.495 / 0.913 / 0.598
-     - 1.544 / 0.948 / 0.616
+     - 1.500 / 0.916 / 0.600
+     - 1.550 / 0.951 / 0.618
 
 .. list-table::
    :header-rows: 1
@@ -537,22 +537,22 @@ ns. A figure that the model does not give is marked --.
      - Insertion delay, earliest sink (slow / typical / fast)
      - Insertion delay, latest sink (slow / typical / fast)
    * - ``clk``
-     - 23.3 / 24.0 / 25.0
-     - 0.908 / 0.592 / 0.419
-     - 2.329 / 1.548 / 1.093
+     - 23.4 / 24.0 / 25.1
+     - 0.915 / 0.597 / 0.422
+     - 2.413 / 1.573 / 1.101
    * - ``cfg_clk``
      - 47.6 / 45.7 / 44.1
-     - 0.591 / 0.373 / 0.248
+     - 0.594 / 0.374 / 0.249
      - 0.695 / 0.438 / 0.297
 
 .. port-timing: end
 
 The models count from the block's clock pin, with the block's own clock tree inside every arc,
 while the budgets count from the mean arrival at the registers. With ``T`` the period and ``L``
-the mean arrival (for ``clk`` in run 36, 2.163 ns at slow and 0.958 ns at fast), an input keeps its
+the mean arrival (for ``clk`` in run 38, 2.189 ns at slow and 0.969 ns at fast), an input keeps its
 budget ``B`` when its setup is at most ``T - L - B`` and its hold at most ``L``. An output keeps its
 budget when its clock to output is at most ``T + L - B``. For example, the pixel inputs at the slow
-corner must meet a setup of at most 8.333 - 2.163 - 4.2 = 1.970 ns, and the model gives a negative
+corner must meet a setup of at most 8.333 - 2.189 - 4.2 = 1.944 ns, and the model gives a negative
 setup there, since the block's own tree delays the capturing clock by about 2 ns.
 
 OpenSTA writes the models with the constraints' port delays, loads and derates set aside, and the
@@ -702,7 +702,7 @@ Hand-off views
 
 The views are built by make. Both targets first run the flow from synthesis to ``make final``,
 which writes the final database and its DEF (``build/rse/final.def``). A stage whose inputs have
-not changed since its last run is skipped. These are release 1.5's views (run 36).
+not changed since its last run is skipped. These are release 1.5's views (run 38).
 
 .. list-table::
    :header-rows: 1
@@ -778,7 +778,7 @@ nominal, and writes the corner's SPEF with its capacitance unit scaled as in the
 is left as extracted. These are the factors of sign-off's own parasitics. The kit characterizes its
 SRAMs' fast corner at -55 C only, so that view is used beside the cells at -40 C. The block is
 closed at the slow and fast corners, and the typical views serve typical timing only. The models
-carry no power data, so the chip's power budget takes the 35.0 mW of run 36 (40.1 mW at 140 MHz)
+carry no power data, so the chip's power budget takes the 35.2 mW of run 38 (40.4 mW at 140 MHz)
 given under `IR drop`_.
 
 Each model is a cell ``rse`` in a library named after its corner (``rse_slow`` and so on). The
@@ -1044,7 +1044,7 @@ Port timing at both grades
 The port budgets are in nanoseconds and do not follow the period, so the grade only takes room
 from the chip's side of each path. The table gives the room that is left at each port once the
 budget and the model's own figure are taken from the period, counted from the registers' mean
-clock arrival as the budgets are (run 36: 2.163 ns at slow and 0.958 ns at fast). For an input it
+clock arrival as the budgets are (run 38: 2.189 ns at slow and 0.969 ns at fast). For an input it
 is ``T - mean - budget - setup``, and for an output ``T + mean - budget - clock to output`` at the
 slowest pin. The figures of the models are under `Figures of the timing models`_. Holds do not
 depend on the period and are as listed there.
@@ -1059,36 +1059,36 @@ depend on the period and are as listed there.
      - Room at 140 MHz, ns (slow / fast)
    * - ``pix_*`` inputs
      - 4.2
-     - 2.948 / 3.649
-     - 1.758 / 2.459
+     - 3.011 / 3.680
+     - 1.821 / 2.490
    * - ``tile_valid``, ``tile_data`` inputs
      - 2.9
-     - 3.614 / 4.756
-     - 2.424 / 3.566
+     - 3.583 / 4.747
+     - 2.393 / 3.557
    * - ``rec_in_valid``, ``rec_in_data`` inputs
      - 2.9
-     - 4.302 / 4.965
-     - 3.112 / 3.775
+     - 4.278 / 4.961
+     - 3.088 / 3.771
    * - ``rec_out_ready`` input
      - 2.9
-     - 2.344 / 4.211
-     - 1.154 / 3.021
+     - 2.326 / 4.204
+     - 1.136 / 3.014
    * - ``tile_ready`` output
      - 3.3
-     - 2.958 / 4.243
-     - 1.768 / 3.053
+     - 2.587 / 4.119
+     - 1.397 / 2.929
    * - ``rec_in_ready`` output
      - 3.3
-     - 4.452 / 4.796
-     - 3.262 / 3.606
+     - 4.480 / 4.809
+     - 3.290 / 3.619
    * - ``rec_out_valid``, ``rec_out_data`` outputs
      - 3.3
-     - 4.113 / 4.677
-     - 2.923 / 3.487
+     - 4.099 / 4.676
+     - 2.909 / 3.486
 
 ``rec_out_ready``, which drives the output stage's load enables, keeps the least room at 140 MHz,
-about 1.2 ns at slow, followed by ``tile_ready`` at about 1.8 ns. Every budget of the specification
-holds at both grades, as the ``sdc`` and ``slack`` checks of both configurations show (run 36).
+about 1.1 ns at slow, followed by ``tile_ready`` at about 1.4 ns. Every budget of the specification
+holds at both grades, as the ``sdc`` and ``slack`` checks of both configurations show (run 38).
 
 Clock latency against 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1145,7 +1145,7 @@ built on 1.4's views must take these changes:
 
    * - Item
      - 1.4 (run 31)
-     - 1.5 (run 36)
+     - 1.5 (runs 36 and 38)
    * - Die (``W`` by ``H``)
      - 2,827.44 by 1,413.72 um
      - 2,842.56 by 1,421.28 um
@@ -1175,7 +1175,7 @@ built on 1.4's views must take these changes:
      - 220 on ``VDD``, 228 on ``VSS``
    * - Workload power at 120 / 140 MHz
      - 34.6 / 39.7 mW, 7.97 / 9.23 mW of it in the clock network
-     - 35.0 / 40.1 mW, 8.16 / 9.45 mW of it in the clock network
+     - 35.2 / 40.4 mW, 8.44 / 9.78 mW of it in the clock network
 
 Every pin keeps its edge, layer, order and pitch, and moves with the outline. The record pins keep
 their pitch of 3.36 um, so they move 7.68 um east and 3.78 um north. The straps keep their places,
@@ -1200,7 +1200,7 @@ The protocol at the register port is 1.4's, but its outcomes across a core reset
   ``cfg_clk`` cycles after it, and only while both clocks run.
 - ``cfg_ack`` rises at most 8 ``cfg_clk`` cycles after ``cfg_req``, or 30 for a star table entry,
   and falls at most 3 cycles after ``cfg_req`` falls. A register write to an entry that the
-  solve's write-back holds waits for up to 18 ``clk`` cycles. The worst figures in run 36's bench
+  solve's write-back holds waits for up to 18 ``clk`` cycles. The worst figures in run 38's bench
   at 120 MHz are 8 cycles to the rise for a register and 22 for a star table entry, 2 to the fall,
   and 9 from a core reset's release.
 
@@ -1215,7 +1215,7 @@ Clock latency against 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree is rebuilt on the taller die. The registers' clock arrival relative to the ``clk`` pin
-(``make check-clocks``, extracted, run 36) moves as follows, in ns:
+(extracted, run 38) moves as follows, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -1227,23 +1227,23 @@ The tree is rebuilt on the taller die. The registers' clock arrival relative to 
      - Latest, 1.4 / 1.5
      - Skew, 1.4 / 1.5
    * - slow
-     - 2.174 / 2.163
-     - 1.986 / 2.008
-     - 2.345 / 2.361
-     - 0.358 / 0.354
+     - 2.174 / 2.189
+     - 1.986 / 2.087
+     - 2.345 / 2.452
+     - 0.358 / 0.364
    * - typical
-     - 1.395 / 1.390
-     - 1.270 / 1.291
-     - 1.522 / 1.549
-     - 0.252 / 0.257
+     - 1.395 / 1.407
+     - 1.270 / 1.333
+     - 1.522 / 1.591
+     - 0.252 / 0.259
    * - fast
-     - 0.959 / 0.958
-     - 0.870 / 0.880
-     - 1.061 / 1.087
-     - 0.191 / 0.207
+     - 0.959 / 0.969
+     - 0.870 / 0.904
+     - 1.061 / 1.108
+     - 0.191 / 0.204
 
-The mean arrival moves by 11 ps at slow and 1 ps at fast, so a chip top balanced on 1.4's views
-needs no change to its clock. The models' figures at the pins move as follows (slow / fast, in ns):
+The mean arrival moves by 15 ps at slow and 10 ps at fast, so a chip top balanced on 1.4's views
+has that much less hold margin into the block at the fast corner, and that much more setup margin. The models' figures at the pins move as follows (slow / fast, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -1254,13 +1254,13 @@ needs no change to its clock. The models' figures at the pins move as follows (s
      - 1.5
    * - ``clk`` insertion delay, latest sink
      - 2.311 / 1.058
-     - 2.329 / 1.093
+     - 2.413 / 1.101
    * - ``tile_ready``, clock to output, slowest pin
      - 3.154 / 1.324
-     - 4.238 / 1.748
+     - 4.635 / 1.883
    * - ``rec_out_valid``, ``rec_out_data``, clock to output, fastest / slowest pin, slow
      - 2.592 / 3.104
-     - 2.577 / 3.083
+     - 2.578 / 3.123
    * - ``rec_out_valid``, ``rec_out_data``, clock to output, fastest / slowest pin, fast
      - 1.131 / 1.301
      - 1.136 / 1.314
@@ -1287,7 +1287,7 @@ Latencies in cycles
 ~~~~~~~~~~~~~~~~~~~
 
 The latencies in cycles are 1.4's, so the frame store's fetch-ahead and the host's solve timing
-need no change. In run 36's bench the warp-and-stack pipeline answers 9 to 11 cycles after
+need no change. In run 38's bench the warp-and-stack pipeline answers 9 to 11 cycles after
 coordinate issue at both grades, as in 1.4. The solve cases that 1.4's bench measured take the same
 cycles, at most 1,106 at 120 MHz and 1,108 at 140 MHz (``solve_r4``). The bench of 1.5 adds a
 solve-time test on a full table of 64 ``VALID`` entries at the least frame gap (in the
@@ -1298,14 +1298,13 @@ specification's 2,000 cycles.
 State of closure
 ----------------
 
-The budgets and limits in these notes are what the block is closed to. Run 36 built release 1.5's
-views from a clean checkout of commit 022fab0 and an empty build folder, and ran both sign-off
-configurations with the record bars, at 120 MHz against the specification and at 140 MHz as the
-grade. Both gave SIGNOFF PASS, with DRC and LVS clean. Every project script passed except ``make
-check-clocks``, which fails on one figure: the clock pin slew at typical reaches 168.8 ps at one
-clock gate (``u_warp_stack.u_loader.u_origin_gate``), one of 8,798 clock pins, against its limit of
-130 ps. Its insertion delay, skew and SRAM leads pass. Release 1.5 is not signed off while that
-figure fails. The README gives which targets are met and what is open. Release 1.4's views build
+The budgets and limits in these notes are what the block is closed to. Run 36 built release 1.5
+from a clean checkout and an empty build folder, and run 38 ran the ECO again on its routed
+database at commit 79b521e, with a buffer beside each clock gate whose clock pin slewed too slowly,
+and built release 1.5's views. Run 38 ran both sign-off configurations with the record bars, at
+120 MHz against the specification and at 140 MHz as the grade: both gave SIGNOFF PASS, with DRC
+(the kit's deck with its extra rules) and LVS clean, and every project script passed. The README
+gives which targets are met and what is open. Release 1.4's views build
 from commit da1fc21, whose release run (run 32) gave SIGNOFF PASS in both configurations with every
 script passing. Release 1.3's views build from commit 4e72ec5 and release 1.2's from commit
 8f6adf6.

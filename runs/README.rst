@@ -353,3 +353,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - not read
      - not read
      - ``37_slew_buffers_1_5.rst``
+   * - 38
+     - Release 1.5's record: run 36's routed database through the ECO of 79b521e (slow-edge buffer on clock gates), both configurations with ``--record``: SIGNOFF PASS twice, every script passing
+     - +0.173 (``rse_140``), +1.363 (``rse``), sign-off
+     - 0.00
+     - +0.262 slow, +0.072 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna; DRC with the extra rules and LVS clean
+     - 1.12 (sign-off's cell area)
+     - ``38_slow_edge_eco_1_5.rst``

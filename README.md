@@ -9,154 +9,180 @@ sigma-clipped running record. It holds about 61,000 cells at synthesis, five SRA
 star table and four 512x32 window banks) and an L-shaped outline whose north-east quarter is left to
 the frame-store memory controller.
 
-![Routed block of release 1.4 (run 31)](runs/img/run31_final.png)
+![Routed block of release 1.5 (run 38)](runs/img/run38_final.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 adds a 140 MHz speed grade for the camera's 140 Mpixel/s readout: one new layout,
-built and closed with a core clock of 7.143 ns and signed off twice on the same build,
-`signoff/rse.toml` against the specification at 120 MHz and `signoff/rse_140.toml` at the grade.
-Release 1.4 is **signed off** at both clocks. Run 32 (commit da1fc21) ran `make signoff THREADS=8
-SIGNOFF_ARGS=--release` from a clean checkout and an empty build folder, in one pass: it built the
-block to GDS and views at 7.143 ns, ran `signoff run` on both configurations with the release bars,
-every check in modes `func` and `shift` at the slow, typical and fast corners, and the project's
-own scripts. Both verdicts were **SIGNOFF PASS** (30 checks passed each, the record compared with
-run 31's figures in `runs/signoff.csv`; frozen, rebuilt, levels and faults not applicable), with
-an empty `signoff/pending`, and every script passed (`signoff: the configuration and every script
-passed`). The figures below come from the record run 31, whose final DEF and views run 32
-reproduced byte for byte (`runs/31_record_1_4.rst`, `runs/32_release_1_4.rst`). The release bars
-leave out the kit's extra DRC rules on a block of this size; run 31 ran them and passed.
+Release 1.5 mends five faults of release 1.4's RTL that broke rules of the interface and the
+specification with legal input, each with a test of the bench that fails on 1.4's RTL and passes
+on 1.5's, and three more that the design review of the mends found (H6 to H8 in
+`doc/design_review.rst`). The block is laid out again and run through sign-off at both clocks on
+one build, `signoff/rse.toml` at 120 MHz and `signoff/rse_140.toml` at 140 MHz. The ports, clocks, modes,
+limits, latencies in cycles and the speed grade are those of release 1.4.
+
+Release 1.5 is **signed off** at both clocks. Run 38 ran `make signoff THREADS=8
+SIGNOFF_ARGS=--record` at commit 79b521e on run 36's build up to detailed routing (run 36 built
+022fab0 from a clean checkout and an empty build folder; every stage before the ECO has the same
+inputs at 79b521e), and built the ECO, fill, the final stage, the GDS and the views again. Both
+configurations gave **SIGNOFF PASS** (29 checks passed each; frozen, rebuilt, levels,
+faults and record not applicable in a recording run), with an empty `signoff/pending`, and every
+project script passed (`signoff: the configuration and every script passed`). The figures below
+come from run 38 (`runs/38_slow_edge_eco_1_5.rst`). The DRC ran the kit's deck with its extra
+rules.
 
 What changed:
 
-- The functional constraints take the core period from `CORE_PERIOD` (8.333 ns when it is not
-  set), and the flow builds at 7.143 ns. The port budgets, uncertainty, derate, the register port
-  at 30 MHz, scan shift at 25 MHz and the crossing and reset bounds stay as they were. A chip top
-  selects the grade by its own clock and the matching constraints (`doc/integration.rst`,
-  "Release 1.4").
-- `signoff/rse_140.toml` includes the locked limits and a block file shared with `rse.toml`
-  (views, macros, crossings, IR feed points), binds `period_ns` to 7.143 ns and carries the 1.4
-  power and area goals. Its design file is written by `make grade-design` from `design.json` with
-  only `clk` at 7.143 ns, so every bench, gate-level and power run of the grade is at 7.143 ns.
-- The RTL is release 1.3's. Run 28 timed 1.3's layout at 7.143 ns (585 failing endpoints, -0.786 ns
-  at worst), almost all of it behind drivers sized for 8.333 ns. Run 29 synthesized, placed and
-  repaired 1.3's RTL at 7.143 ns and met the grade. Two RTL changes for the worst paths of run 28,
-  the walker's line start sums formed for each half and a sample stage in the register read, were
-  tried in run 30 and not taken: they grew the netlist by 12,000 um2 and left the clock tree 0.70 ns
-  wide on estimates, while their paths already met the grade (the specification's "RTL for the
-  grade").
-- Synthesis bounds the centroid and solve units at 0.66 periods (4.71 ns); placement repairs the
-  warp-and-stack ranks to 0.4 ns of margin, the register tree's skew bound, instead of 0.8 ns;
-  global routing repairs setup without buffer removal or gate cloning, which stopped the
-  incremental router at 140 MHz (GRT-0228, run 29).
-- The SRAM clock lead is derived again for 140 MHz (the specification's "SRAM clock lead"): the
-  banks' read into W3 needs 1.0 ns, and the tree aims at 1.15 ns. `make check-clocks` holds the
-  banks to 1.0 to 1.3 ns and the star table to 0.8 to 1.3 ns.
-- The ECO buffers an SRAM output whose load lies within 10% of its 64 fF limit, and its rounds go
-  on while any slew or load lies that close to its limit (run 29 left a bank's read data pin at
-  64.01 fF). The views add `rse_func_120.sdc` beside the grade's `rse_func.sdc`.
+- The solve's write-back takes the transform once, in the cycle after the solve loads or keeps
+  COEF, with the frame size, and holds it for the whole write-back. A host COEF write during a
+  write-back reaches COEF and the warp, but not the predicted windows (test `writeback_coef`).
+- A host write to a star table entry that the write-back has read and not yet written waits for
+  that write, up to 18 cycles, so every host write lands in one of the two orders that the
+  interface's Conflicts allow (`writeback_host`).
+- Clearing and setting CENT_EN during the row-0 scan after a write-back restarts the scan and keeps
+  SOLVE_DONE pending; it is set once, when the restarted scan ends (`solve_done_restart`).
+- The register port drops its request to the core as soon as it sees the core's acknowledge, and a
+  ready and echo handshake across the two clocks keeps the core from taking a request after its own
+  reset until the port has seen that reset. A transfer whose acknowledge had entered the port's
+  synchronizer is never performed again (`reset_after_ack`).
+- The star table port's registers take a reset that asserts and releases at `clk` edges (and the
+  reset port's clear in test mode), and a write-back write follows the datapath clock gate and the
+  frame size copy, so a core reset at any time moves the macro's pins only after a `clk` edge and
+  keeps the table (`table_reset`; H6 to H8).
+- The bench holds every host transfer to the register port's bounds (8 `cfg_clk` cycles, 30 for a
+  star table entry, 3 for the fall, 13 after a core reset's release), and its star table model
+  records the macro's pin timing and accesses. The bench is no longer a locked file; every test of
+  1.4 is kept.
+- The floorplan sizes the L for 53% starting utilization from the netlist, so the die grows by two
+  rows to 2,842.56 x 1,421.28 um, and pins, straps and feed points move (`doc/integration.rst`,
+  "Release 1.5").
+- The interface, specification and integration notes state rules that a reader had to guess:
+  when `WARP_FRAME` is set, the bounds of `FRAME_SIZE` and when it may be written, when
+  `BACKGROUND` and `CLIP_K2` writes apply, the register port's latency bounds, a request held
+  through a port reset, "between warp frames", records taken while `WARP_EN` is 0, row-0 windows
+  and later table changes, what sizes the sensor frame, when the row-0 scan runs, free slots,
+  `CENT_EN` after a frame has ended, and outputs that fall at a reset's assertion.
+- The ECO leaves an SRAM output's load violation to the SRAM output buffers (run 35), and gives a
+  clock gate whose clock pin slews more than 0.16 ns at slow a buffer beside it (runs 36 to 38).
 
-| Figure | 1.3 (run 25, 120 MHz) | 1.4 target | 1.4 at 120 MHz (`rse`, run 31) | 1.4 at 140 MHz (`rse_140`, run 31) |
+| Figure | 1.4 (run 31) | 1.5 target (every 1.4 figure kept) | 1.5 at 120 MHz (`rse`, run 38) | 1.5 at 140 MHz (`rse_140`, run 38) |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | both PASS on one build | SIGNOFF PASS | SIGNOFF PASS |
-| Setup func, slow / typical / fast | +0.503 / +2.864 / +3.315 ns | met at every corner | +1.271 / +2.882 / +3.250 ns | +0.081 / +1.848 / +2.139 ns |
-| Hold, every corner, both modes | +0.063 ns fast | met | +0.075 ns fast | +0.075 ns fast |
-| Workload power `power_mw` | 34.52 mW | 36.7 mW at 120 MHz, 42.5 mW at 140 MHz | 34.64 mW | 39.69 mW |
-| Clock network power `clock_power_mw` | 8.07 mW | 10.2 mW at 140 MHz | 7.97 mW | 9.23 mW |
-| Cell area `cell_area_um2` | 1,097,634 um2 | 1,150,000 um2 | 1,109,233 um2 | same build |
-| Die, 2:1 with the notch | 3,997,208 um2 | within 4,214,000 um2 | 3,997,208 um2 (2,827.44 x 1,413.72 um, unchanged) | same |
-| Warp-and-stack latency; solve | 11; 1,106 cycles | 19; 2,000 | 11; 1,106 cycles | 11; 1,108 cycles |
-| Stage balance, synthesis / placement / routed | 0.414 / 0.858 / 0.507 ns | 1.0 / 1.0 / 1.2 ns at 140 MHz | 0.414 / 0.199 / 0.323 ns at 7.143 ns | same |
-| Clock tree at slow (`make check-clocks`) | mean 1.978, skew 0.358, below split 1.533 ns, slew 91.1 ps | 2.2, 0.40, 1.8 ns, 130 ps | mean 2.174, skew 0.358, below split 1.507 ns, slew 85.6 ps | same |
-| SRAM lead at slow | 0.873 to 0.948 ns | banks 1.0 to 1.3 ns, star table 0.8 to 1.3 ns | banks 1.107 to 1.111 ns, star table 0.954 ns | same |
-| IR drop, worse rail | 0.097% | 3% | 0.107% | 0.124% |
+| Verdict | SIGNOFF PASS, every script passing | both PASS on one build, every script passing | SIGNOFF PASS | SIGNOFF PASS; every script passing |
+| Setup func, slow / typical / fast | +1.271 / +2.882 / +3.250 ns (120); +0.081 / +1.848 / +2.139 ns (140) | met at every corner | +1.363 / +2.926 / +3.253 ns | +0.173 / +1.886 / +2.159 ns |
+| Hold, every corner, both modes | +0.075 ns fast | met | +0.072 ns fast | +0.072 ns fast |
+| Workload power `power_mw` | 34.64 / 39.69 mW | 36.7 mW at 120 MHz, 42.5 mW at 140 MHz | 35.25 mW | 40.40 mW |
+| Clock network power `clock_power_mw` | 7.97 / 9.23 mW | 10.2 mW at 140 MHz | 8.44 mW | 9.78 mW |
+| Cell area `cell_area_um2` | 1,109,233 um2 | 1,150,000 um2 | 1,122,130 um2 | same build |
+| Die, 2:1 with the notch | 3,997,208 um2 | within 4,214,000 um2 | 4,040,074 um2 (2,842.56 x 1,421.28 um) | same |
+| Warp-and-stack latency; solve | 11; 1,106 / 1,108 cycles (workload cases) | 19; 2,000 | 11; 1,250 cycles at most (64 `VALID` entries at the minimum line period), 784 in the workload | 11; 1,251 cycles at most, 789 in the workload |
+| Stage balance, synthesis / placement / routed | 0.414 / 0.199 / 0.323 ns | 1.0 / 1.0 / 1.2 ns | 0.414 / 0.376 / 0.288 ns at 7.143 ns | same |
+| Clock tree at slow (`make check-clocks`) | mean 2.174, skew 0.358, below split 1.507 ns, slew 85.6 ps | 2.2, 0.40, 1.8 ns, 130 ps | mean 2.189, skew 0.364, below split 1.661 ns, slew 102.9 ps | same |
+| SRAM lead at slow | banks 1.107 to 1.111 ns, star table 0.954 ns | banks 1.0 to 1.3 ns, star table 0.8 to 1.3 ns | banks 1.143 to 1.207 ns, star table 1.096 ns | same |
+| IR drop, worse rail | 0.107% / 0.124% | 3% | 0.108% (1.29 mV) | 0.126% (1.51 mV) |
+| Mutants, coverage | 30 of 30, 19 of 20; 100% / 100% | 85%, 70%; 90% | 30 of 30, 19 of 20; 100% / 100% | same |
 | Fanout, scan flush, four-state run, floorplan, ties, feed points, equivalence | pass | pass | pass (23 loads; SCAN PASS; XPROP PASS; every compare point proved) | pass |
 
-The way there is in runs 28 to 32 (`runs/README.rst`): run 28 timed 1.3's layout at 140 MHz, run
-29 laid out 1.3's RTL at 140 MHz, run 30 tried the two RTL changes, run 31 is the record and run 32
-the release run. The commits after da1fc21 add only run 32's record and documents.
+The way there is in runs 33 to 38 (`runs/README.rst`): run 33 laid out the first mends and showed
+a tree 0.58 ns wide on estimates, run 34 tried six changes of the tree stage, run 35 built the
+estimate-based tap balance that the routed extraction did not bear out, run 36 built the release
+from an empty build folder with one clock pin over the slew target, run 37 tried slow-edge buffers
+on gates and stand-ins, and run 38, on gates only, is the record.
 
 Releases: 1.0 is commit ddc16e9 (signed off on run 12), 1.1 is commit 9147ab6 with its records up
 to 0d762cb (run 16), 1.2 is commit 8f6adf6 (run 20), 1.3 is commit 4e72ec5 (run 27; its layout was
-first released at 9a5f744, run 26), and 1.4 is commit da1fc21 (run 32). Each builds from its own
-commit; 1.2's checkout builds 1.1's database and applies its ECO to it.
+first released at 9a5f744, run 26), 1.4 is commit da1fc21 (run 32), and 1.5 is built from commit 79b521e (run 38), with run 38's
+record in `runs/signoff.csv` and its documents in the commits after it. Each builds from its own commit; 1.2's checkout builds 1.1's database and applies its ECO
+to it, and the scripts in `eco/` are that ECO's comparisons, which run at commit 8f6adf6 and are
+not part of this layout's build or of CI.
 
 ## Targets and results
 
-| Target (requirements) | Measured (release 1.4, run 31; at 120 MHz unless marked) | Check |
+| Target (requirements) | Measured (release 1.5, run 38; at 120 MHz unless marked) | Check |
 |---|---|---|
 | Bit-exact against the reference model | every record, register and star entry of the bench runs, on the RTL and on the final netlist | `bench`, `gatesim` |
 | Frame throughput at least 0.92 pixel per cycle | 0.9707 | `goals` |
 | Tile throughput 1.0 pixel per cycle | 1.0000 | `goals` |
 | Warp-and-stack latency at most 19 cycles | 11 | `goals` |
-| Solve within 2,000 cycles of the last pixel | 1,106 at most (1,108 at 140 MHz) | `goals` |
+| Solve within 2,000 cycles of the last pixel | 1,250 at most (1,251 at 140 MHz), for a frame with 64 `VALID` entries at the minimum line period (`writeback_coef`); 784 in the workload (789 at 140 MHz) | `goals` |
 | Mutants caught (85% of 30, 70% of 20) | 30 of 30, 19 of 20 | `mutants` |
 | Coverage 90% of lines and branches | 100% and 100% | `coverage`, also in CI |
-| Core clock 120 MHz and 25 MHz scan shift, setup | func +1.271 ns (slow), +2.882 ns (typical), +3.250 ns (fast); at 140 MHz +0.081, +1.848 and +2.139 ns; shift +3.459 ns (slow) | `slack` |
-| Hold at every corner | func +0.200 ns (slow), +0.124 ns (typical), +0.075 ns (fast); shift +0.075 ns (fast); the same at 140 MHz | `slack` |
+| Core clock 120 MHz and 25 MHz scan shift, setup | func +1.363 ns (slow), +2.926 ns (typical), +3.253 ns (fast); at 140 MHz +0.173, +1.886 and +2.159 ns; shift +2.216 ns (slow) | `slack` |
+| Hold at every corner | func +0.262 ns (slow), +0.148 ns (typical), +0.072 ns (fast); shift +0.072 ns (fast); the same at 140 MHz | `slack` |
 | Slew, capacitance and fanout; a buffer at each port | pass at every corner in both modes | `electrical` |
-| Port registers within 0.5 ns of the mean clock arrival; clock-pin slew 150 ps at typical | port-register skew 0.187 ns; clock-pin slew 65.7 ps at most | `clocks` |
-| Clock skew and insertion delay | clk at slow: mean 2.174 ns, skew 0.358 ns; at fast: mean 0.959 ns; clock power 7.97 of 34.64 mW (9.23 of 39.69 mW at 140 MHz) | `clocks`, `power`, `make check-clocks` |
-| SRAM clocks ahead of the registers (1.4: banks 1.0 to 1.3 ns, star table 0.8 to 1.3 ns at slow) | banks 1.107 to 1.111 ns and star table 0.954 ns at slow; 0.438 to 0.492 ns at fast | `make check-clocks` |
+| Port registers within 0.5 ns of the mean clock arrival; clock-pin slew 150 ps at typical | port-register skew 0.164 ns; clock-pin slew 60.6 ps at most at the registers | `clocks` |
+| Clock skew and insertion delay | clk at slow: mean 2.189 ns, skew 0.364 ns; at fast: mean 0.970 ns; clock power 8.44 of 35.25 mW (9.78 of 40.40 mW at 140 MHz); clock pin slew 102.9 ps at typical, gates included | `clocks`, `power`, `make check-clocks` |
+| SRAM clocks ahead of the registers (banks 1.0 to 1.3 ns, star table 0.8 to 1.3 ns at slow) | banks 1.143 to 1.207 ns and star table 1.096 ns at slow; 0.497 to 0.520 ns at fast | `make check-clocks` |
 | Detailed route without violations | 0 router violations and 0 antenna violations | `routing`, `antenna` |
-| DRC (kit's KLayout deck, no waiver) and LVS | DRC: no marker with the kit's KLayout deck and its extra rules (density not checked). LVS: clean, SRAMs as black boxes | `drc`, `lvs` |
-| Static IR drop 3% per rail | 0.107% (1.28 mV) on the worse rail at 34.64 mW, 0.124% (1.49 mV) at 39.69 mW and 140 MHz, fed at 220 points on `VDD` and 224 on `VSS` | `ir` |
-| Stage balance within 1.2 ns after routing | 0.323 ns, extracted, slow, at 7.143 ns (0.414 ns at synthesis, 0.199 ns at placement, each within 1.0 ns) | `make check-balance`, `check-placed-balance`, `check-routed-balance` |
+| DRC (kit's KLayout deck, no waiver) and LVS | DRC: no marker with the kit's KLayout deck, 862 rules with its extra rules (density not checked). LVS: clean, SRAMs as black boxes | `drc`, `lvs` |
+| Static IR drop 3% per rail | 0.108% (1.29 mV) on the worse rail at 35.25 mW, 0.126% (1.51 mV) at 40.40 mW and 140 MHz, fed at 220 points on `VDD` and 228 on `VSS` | `ir` |
+| Stage balance within 1.2 ns after routing | 0.288 ns, extracted, slow, at 7.143 ns (0.414 ns at synthesis, 0.376 ns at placement, each within 1.0 ns) | `make check-balance`, `check-placed-balance`, `check-routed-balance` |
 | Register fanout in the pipeline at most 24 | 23 loads at most | `make check-routed-fanout` |
-| Outline 2:1 with the north-east quarter notched, at most 4,214,000 um2 | die 2,827.44 x 1,413.72 um (3,997,208 um2, aspect 2.0), core 2,804.16 x 1,391.04 um | `goals`, `make check-routed-floorplan` |
+| Outline 2:1 with the north-east quarter notched, at most 4,214,000 um2 | die 2,842.56 x 1,421.28 um (4,040,074 um2, aspect 2.0), core 2,819.52 x 1,398.60 um | `goals`, `make check-routed-floorplan` |
 | Layers Metal1 to TopMetal1, nothing on TopMetal2 | held | `make check-routed-floorplan` |
-| Cell count (planned 31,000; the locked ceiling 62,000) | 61,210 cells in the synthesized netlist by sign-off's count (1.3: 61,220; 1.2: 72,503); under the ceiling, over the planned size | `size` |
+| Cell count (planned 31,000; the locked ceiling 62,000) | 61,312 cells in the synthesized netlist by sign-off's count (1.4: 61,210); under the ceiling, over the planned size | `size` |
 
 ## What is closed and what is open
 
-Closed: every target of release 1.4 above at both clocks, the requirements' targets below, the
-specification (`doc/spec.rst`, with the speed grade, the SRAM lead derivation and the RTL that was
-tried and not taken; `doc/interface.rst`), the design review (`doc/design_review.rst`, with the
-findings G1 to G4 of release 1.4), the bit-exact model and its vectors, the RTL of release 1.3, the
-self-checking bench with its mutants and coverage (locked as released in 1.0), the constraints of
-both modes at both grades, the flow from synthesis to GDS and views at 140 MHz, and the integration
-notes with port timing from run 31's views and the room at each port at both grades. Nothing is
-listed in `signoff/pending`, and no target of 1.1 to 1.4 is open.
+Closed: every target of release 1.5 above at both clocks and the requirements' targets below, the
+five mends with their tests and findings H6 to H8, the specification (`doc/spec.rst`) and interface
+(`doc/interface.rst`) with the rules that a reader had to guess before, the design review
+(`doc/design_review.rst`, "After release 1.4"), the bit-exact model and its vectors, the
+self-checking bench with its mutants and coverage, the constraints of both modes at both grades,
+the flow from synthesis to GDS and views at 140 MHz, and the integration notes with run 38's port
+timing and clock figures. Nothing is listed in `signoff/pending`, and no target of 1.1 to 1.5 is
+open.
 
 What the sign-off runs do not prove, and what was noticed and left as it is:
 
-- Setup at 140 MHz is met with +0.081 ns at slow. The worst path is the bank read into W3, which
-  depends on the SRAM clock lead (1.107 to 1.111 ns); repair cannot shorten the banks'
-  clock-to-output, and a longer lead would cost insertion delay against the 2.2 ns target (2.174 ns
-  now).
-- The clock tree builder groups its gate buffers by count: with 11 fewer gate buffers (run 30) it
-  put 24 taps into three groups instead of 26 into four, each with a repeater, and the register
-  tree's skew rose to 0.70 ns on estimates. A netlist change that moves the count of clock gates
-  and stand-ins can therefore move the tree past its targets.
+- Setup at 140 MHz is met with +0.173 ns at slow (run 38). The worst path is the bank read into W3,
+  which depends on the SRAM clock lead (1.143 to 1.207 ns); repair cannot shorten the banks'
+  clock-to-output, and a longer lead would cost insertion delay against the 2.2 ns target.
+- The clock tree builder matches stages, not delays, and groups its gates and taps by count. With
+  release 1.5's netlist a tap north of the upper banks also drives three loads in the channel, so
+  its wire runs round a bank (run 36). The tree stage's balance on placement estimates was tried
+  and taken out (runs 34 and 35), and the ECO now evens the routed tree with a buffer beside each
+  clock gate whose clock pin slews more than 0.16 ns at slow and a buffer ahead of each early
+  branch. In run 38 the buffer beside the slow gate made its branch the latest, and the
+  early-branch step then delayed 74 branches, which moved the mean insertion delay to 2.186 ns and
+  left the setup at 140 MHz to the ECO's last round. The mean insertion delay ends at 2.189 ns
+  against the 2.2 ns target.
+- Findings H6 and H7 of the design review (a test-mode reset pulse with `clk` stopped) are mended
+  and covered only by reasoning and by the `resets` run with seed 2 passing; no test aims at them.
+  H8 (a core reset that reaches the solve's phase before a clock edge and `write_pending` after it)
+  is mended, and a zero-delay simulation cannot show it. Like every asynchronously asserted reset,
+  the core reset can still meet a register at the first `clk` edge after its assertion while that
+  register's input is being cleared (the specification's "Resets").
+- `table_reset` sees item 3's fault only through the star table model's pin timing, since a zero-delay
+  simulation never corrupts the table, and its write-back rewrites identical values, so a lost or
+  repeated write-back write would not show. The data tests place their host writes by the register
+  port's nominal latency, about two cycles either way.
+- The bench's twelve runs take 35 to 39 s together, near the 40 s that gate-level runs and mutants
+  repeat, so the sign-off configurations give the tools twice their time-outs (`patience = 2`).
 - The mutant draw leaves one survivor in control logic (19 of 20 caught): mutant 105 removes the
   reset of `u_warp_stack.u_loader.column`. No bench can see it at the ports, since the first beat
   after a reset is always a header and every header clears `column` (the specification's
-  "Mutants"). The locked bench gets no test for it.
-- A second mutant draw (`--seed 2`, run as a probe, not by sign-off) leaves one survivor that the
-  specification does not list: the loader's `WARP_E` select held at 0. The bench never reads the
-  `WARP` registers while a frame's first header waits, so the locked bench misses it.
+  "Mutants"). A second draw (`--seed 2`, run as a probe on release 1.4, not by sign-off) left the
+  loader's `WARP_E` select held at 0, which the bench misses because it never reads the `WARP`
+  registers while a frame's first header waits; release 1.5 adds no test for it.
+- The register port's ready and echo handshake relies on the 8.333 ns bound of its crossings being
+  shorter than one `cfg_clk` period, which holds for the specification's 30 MHz; the bound is
+  timed, the period is the chip's.
 - In a build with the register read's sample stage (run 30's RTL), OpenROAD stopped twice with
-  signal 11 in the ECO's second round of timing repair (`UnbufferMove`). Release 1.4's build does
-  not reach that move, but the ECO's `repair_timing` keeps buffer removal on.
+  signal 11 in the ECO's second round of timing repair (`UnbufferMove`). The release builds do not
+  reach that move, but the ECO's `repair_timing` keeps buffer removal on.
 - A stricter reading of the kit's antenna deck, which counts a diode only on the layers already
   joined, marked one net of release 1.3's GDS at a cumulative ratio of 201.1 against 200
-  (`runs/27_release_1_3_views.rst`). It was not run on release 1.4's GDS. Sign-off's antenna check
-  and the kit's own deck pass the block.
+  (`runs/27_release_1_3_views.rst`). It was not run on the GDS of 1.4 or 1.5. Sign-off's antenna
+  check and the kit's own deck pass the block.
 - The sample gate of the window loader (`u_loader.u_sample_gate`, 156 flip-flops) is open in
   almost every cycle of the workload and saves only the flip-flops' feedback gates. `k2_copy`
   (80 flip-flops) reloads in every cycle and stays ungated.
-- Shared tie nets reach 425 um (`u_solve.c02_RESET_B_tie_6`, run 31), since a
-  register bus spreads over its unit; 210 ties keep one pin (the reset synchronizers' data pins, the
-  scan outputs, 103 inverters with a tied input and pins of no bus).
+- Shared tie nets reach 576 um (`u_solve.u_mac.result_RESET_B_tie_8`, run 36), since a register bus
+  spreads over its unit; 212 ties keep one pin (the reset synchronizers' data pins, the scan
+  outputs, inverters with a tied input and pins of no bus).
 - Power recovery after the tree resized about 300 cells and saved about 1,600 um2 in release 1.3;
   it was not measured again at 140 MHz.
-- The flow's own extraction after detailed routing reads setup about 0.03 ns worse than sign-off at
-  140 MHz (+0.051 against +0.081 ns). The ECO asks repair for 0.3 ns but reaches +0.051 ns, since
-  the bank read binds.
-- No wider routing rule is applied to the tree's top edges, since the tree met its targets without
-  one.
-- The scan chains hop over the bank row.
-- The block carries no spare cells, so a change that needs a gate is a base-layer ECO.
+- No wider routing rule is applied to the tree's top edges. The scan chains hop over the bank row.
+  The block carries no spare cells, so a change that needs a gate is a base-layer change.
 
 The block is flat, so there is no flat-timing script across a hierarchy. Release 1.1's clock tree
 against 1.0's is in `runs/16_release_1_1.rst`, release 1.2's ECO in `runs/19_release_1_2_eco.rst`
@@ -227,14 +253,14 @@ default `build/rse/pdn.odb`), and
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `rse` |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench and the star table's simulation model with its pin monitor |
 | `model/` | bit-exact reference model, vector generator, model checks |
 | `tests/cases/` | generated vectors |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the tie sharing of synthesis and the abstract's antenna figures |
 | `scripts/` | the project's own checks (floorplan, stage balance, fanout, tie cells, clock tree, scan shift, four-state), the clock report and picture, the area and power split, and the IR feed points and their check |
 | `signoff/` | the sign-off configurations (`rse.toml` at 120 MHz, `rse_140.toml` at the grade), the block file they share, the locked limits and the pending list |
-| `eco/` | comparisons of DEF, GDS and views between two builds, kept for the next ECO |
+| `eco/` | release 1.2's ECO comparisons of DEF, GDS and views between two builds; they run at commit 8f6adf6 and are not part of this layout's build or of CI |
 | `tests/faults/` | the deliberate faults of the GDS comparison and of the tie check |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each |
