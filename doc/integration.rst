@@ -1290,10 +1290,11 @@ The latencies in cycles are 1.4's, so the frame store's fetch-ahead and the host
 need no change. In run 38's bench the warp-and-stack pipeline answers 9 to 11 cycles after
 coordinate issue at both grades, as in 1.4. The solve cases that 1.4's bench measured take the same
 cycles, at most 1,106 at 120 MHz and 1,108 at 140 MHz (``solve_r4``). The bench of 1.5 adds a
-solve-time test on a full table of 64 ``VALID`` entries at the least frame gap (in the
-``writeback_conflicts`` run), which raises ``cfg_irq`` 1,250 cycles after the frame's last pixel at
-120 MHz and 1,251 at 140 MHz. That is now the worst solve that the bench measures, within the
-specification's 2,000 cycles.
+solve-time test (``writeback_coef``, in the ``writeback_conflicts`` run) on two frames of 32 lines
+of 80 pixels at the minimum line period, 2,100 cycles apart, with 64 ``VALID`` entries, 12 of them
+``ACTIVE``. In the longer of the two, ``cfg_irq`` rises 1,250 cycles after the last pixel at
+120 MHz and 1,251 at 140 MHz, within the specification's 2,000 cycles. The figure is measured on
+those frames only and is not a bound for other frames.
 
 State of closure
 ----------------

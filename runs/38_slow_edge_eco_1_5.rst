@@ -79,7 +79,7 @@ Figures
    * - IR drop, worse rail
      - 0.108% (1.29 mV)
      - 0.126% (1.51 mV)
-   * - Solve, at most; in the workload
+   * - Solve, in ``writeback_coef``'s frames; in the workload
      - 1,250; 784 cycles
      - 1,251; 789 cycles
    * - Cell area; die

@@ -73,7 +73,7 @@ What changed:
 | Clock network power `clock_power_mw` | 7.97 / 9.23 mW | 10.2 mW at 140 MHz | 8.44 mW | 9.78 mW |
 | Cell area `cell_area_um2` | 1,109,233 um2 | 1,150,000 um2 | 1,122,130 um2 | same build |
 | Die, 2:1 with the notch | 3,997,208 um2 | within 4,214,000 um2 | 4,040,074 um2 (2,842.56 x 1,421.28 um) | same |
-| Warp-and-stack latency; solve | 11; 1,106 / 1,108 cycles (workload cases) | 19; 2,000 | 11; 1,250 cycles at most (64 `VALID` entries at the minimum line period), 784 in the workload | 11; 1,251 cycles at most, 789 in the workload |
+| Warp-and-stack latency; solve | 11; 1,106 / 1,108 cycles (workload cases) | 19; 2,000 | 11; 1,250 cycles in the longer of `writeback_coef`'s two solve-time frames (32 lines of 80 pixels at the minimum line period, 64 `VALID` entries, 12 of them `ACTIVE`), 784 in the workload | 11; 1,251 cycles in the same frames, 789 in the workload |
 | Stage balance, synthesis / placement / routed | 0.414 / 0.199 / 0.323 ns | 1.0 / 1.0 / 1.2 ns | 0.414 / 0.376 / 0.288 ns at 7.143 ns | same |
 | Clock tree at slow (`make check-clocks`) | mean 2.174, skew 0.358, below split 1.507 ns, slew 85.6 ps | 2.2, 0.40, 1.8 ns, 130 ps | mean 2.189, skew 0.364, below split 1.661 ns, slew 102.9 ps | same |
 | SRAM lead at slow | banks 1.107 to 1.111 ns, star table 0.954 ns | banks 1.0 to 1.3 ns, star table 0.8 to 1.3 ns | banks 1.143 to 1.207 ns, star table 1.096 ns | same |
@@ -102,7 +102,7 @@ not part of this layout's build or of CI.
 | Frame throughput at least 0.92 pixel per cycle | 0.9707 | `goals` |
 | Tile throughput 1.0 pixel per cycle | 1.0000 | `goals` |
 | Warp-and-stack latency at most 19 cycles | 11 | `goals` |
-| Solve within 2,000 cycles of the last pixel | 1,250 at most (1,251 at 140 MHz), for a frame with 64 `VALID` entries at the minimum line period (`writeback_coef`); 784 in the workload (789 at 140 MHz) | `goals` |
+| Solve within 2,000 cycles of the last pixel | 1,250 (1,251 at 140 MHz) in the longer of the two solve-time frames of `writeback_coef`: 32 lines of 80 pixels at the minimum line period, 64 `VALID` entries, 12 of them `ACTIVE`; measured on those frames only. 784 in the workload (789 at 140 MHz) | `goals` |
 | Mutants caught (85% of 30, 70% of 20) | 30 of 30, 19 of 20 | `mutants` |
 | Coverage 90% of lines and branches | 100% and 100% | `coverage`, also in CI |
 | Core clock 120 MHz and 25 MHz scan shift, setup | func +1.363 ns (slow), +2.926 ns (typical), +3.253 ns (fast); at 140 MHz +0.173, +1.886 and +2.159 ns; shift +2.216 ns (slow) | `slack` |
