@@ -71,7 +71,7 @@ place: scan_stitch
 # beside it. Every part runs, and the target fails if any part failed. SIGNOFF_ARGS passes more
 # flags, such as --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := check-balance check-placed-balance check-xprop check-scan check-routed-floorplan check-routed-balance check-routed-fanout check-routed-ties check-clocks check-power-sources
+SIGNOFF_SCRIPTS := check-balance check-placed-balance check-xprop check-scan check-routed-floorplan check-routed-balance check-routed-fanout check-routed-ties check-clocks check-power-sources check-antenna-strict
 
 signoff: grade-design
 	@$(MAKE) --no-print-directory gds views THREADS=$(THREADS)
@@ -186,7 +186,7 @@ check-model:
 	python3 model/check_model.py
 	rm -rf $(MODEL_CASES)
 	python3 model/gen_vectors.py --out $(MODEL_CASES)
-	diff -r -x README.rst $(CASES) $(MODEL_CASES) > $(MODEL_CASES).diff || { head -20 $(MODEL_CASES).diff; echo "check-model: $(CASES) differs from the model" >&2; exit 1; }
+	diff -r -x README.rst -x antenna $(CASES) $(MODEL_CASES) > $(MODEL_CASES).diff || { head -20 $(MODEL_CASES).diff; echo "check-model: $(CASES) differs from the model" >&2; exit 1; }
 	@echo "check-model: every case in $(CASES) matches the model"
 
 # The same targets on the routed block
@@ -215,6 +215,13 @@ check-routed-ties: final
 # Clock skew, insertion delay and the SRAM clocks' lead, extracted, at both corners
 check-clocks: views
 	$(OPENROAD) scripts/clock_tree.tcl
+
+# Antennas of the GDS under a stricter reading of the kit's deck, which counts a diode or driver
+# only from the metal that joins it. tests/cases/antenna/long_metal2.py writes a one-gate case
+# that must fail it.
+.PHONY: check-antenna-strict
+check-antenna-strict: gds
+	THREADS=$(THREADS) bash scripts/antenna_strict.sh $(BUILD)/final.gds rse $(BUILD)/antenna_strict
 
 # IR feed points
 # power-sources rewrites the points in the sign-off configuration from the grid of DB, and
