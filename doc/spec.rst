@@ -648,6 +648,23 @@ the chip grid. Signals route on Metal2 to Metal5, and on TopMetal1 at most.
 The static IR drop limit of 3% per rail is the block's share of the chip's budget. The chip grid
 on TopMetal2 takes the rest.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+Before global routing, an ``sg13g2_antennanp`` diode is placed beside every input port, every
+SRAM input and every gate that an SRAM output drives, whatever the route will be. The SRAM
+abstracts carry the pins' gate areas but not the macros' own wire, which counts against the gate
+once the GDS is read with the macro inside, so the router's antenna check sees only part of each
+such net. An SRAM input's diode stands just outside the 10 um halo, across the macro edge that
+holds the pin, and pins of one net within 20 um of each other share a diode. The router's antenna repair adds diodes where a net still
+breaks the rule, and the ECO gives a diode to every SRAM input or SRAM-driven gate that its
+buffers leave without one within 20 um.
+
+The GDS is also read with a stricter copy of the kit's antenna deck (``make
+check-antenna-strict``), which counts a driver or diode only from the metal that joins it. The
+kit's own deck counts a driver that only a higher metal joins, so it passes a gate that sees a long
+lower wire first.
+
 Area and power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
 

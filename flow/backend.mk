@@ -12,7 +12,7 @@ cts: place
 	@$(call run_stage,cts,$(call stage_inputs,cts,flow/reports.tcl $(BUILD)/place.odb),$(BUILD)/cts.odb,$(BACKEND_OPENROAD) flow/cts.tcl)
 
 global_route: cts
-	@$(call run_stage,global_route,$(call stage_inputs,global_route,flow/reports.tcl $(BUILD)/cts.odb),$(BUILD)/global_route.odb,$(BACKEND_OPENROAD) flow/global_route.tcl)
+	@$(call run_stage,global_route,$(call stage_inputs,global_route,flow/reports.tcl flow/diodes.tcl $(BUILD)/cts.odb),$(BUILD)/global_route.odb,$(BACKEND_OPENROAD) flow/global_route.tcl)
 
 detail_route: global_route
 	@$(call run_stage,detail_route,$(call stage_inputs,detail_route,flow/reports.tcl flow/extract.tcl $(BUILD)/global_route.odb),$(BUILD)/detail_route.odb,$(BACKEND_OPENROAD) flow/detail_route.tcl)
@@ -20,7 +20,7 @@ detail_route: global_route
 route: detail_route
 
 eco: detail_route
-	@$(call run_stage,eco,$(call stage_inputs,eco,flow/reports.tcl flow/extract.tcl $(BUILD)/detail_route.odb),$(BUILD)/eco.odb,for round in 1 2 3; do ECO_ROUND=$$round $(BACKEND_OPENROAD) flow/eco.tcl || exit 1; done)
+	@$(call run_stage,eco,$(call stage_inputs,eco,flow/reports.tcl flow/extract.tcl flow/diodes.tcl $(BUILD)/detail_route.odb),$(BUILD)/eco.odb,for round in 1 2 3; do ECO_ROUND=$$round $(BACKEND_OPENROAD) flow/eco.tcl || exit 1; done)
 
 fill: eco
 	@$(call run_stage,fill,$(call stage_inputs,fill,$(BUILD)/eco.odb),$(BUILD)/fill.odb,$(BACKEND_OPENROAD) flow/fill.tcl)

@@ -8,6 +8,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 source flow/extract.tcl
+source flow/diodes.tcl
 set round $::env(ECO_ROUND)
 set start [expr {$round == 1 ? "detail_route" : "eco"}]
 read_libraries
@@ -107,8 +108,11 @@ if {$round == 1} {
   puts "eco: $port_buffers port buffers"
 }
 
+set sram_diodes [place_sram_diodes $block]
+puts "eco: $sram_diodes SRAM diodes"
+
 global_connect
-if {$port_buffers} {
+if {$port_buffers || $sram_diodes} {
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $build_dir/${start}_$corner.spef
@@ -326,7 +330,7 @@ puts "eco: $electrical slew and capacitance violations at the round's start"
 set electrical_room [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
 puts [format "eco: worst slew or load %.1f%% inside its limit" [expr {100.0 * $electrical_room}]]
 if {$worst_setup >= 0 && $worst_hold >= 0.05e-9 && $electrical == 0 && $electrical_room >= 0.1 &&
-    $port_buffers == 0 &&
+    $port_buffers == 0 && $sram_diodes == 0 &&
     $skew_buffers == 0} {
   puts "eco: round $round finds no violations, the routed block is kept"
   global_route -end_incremental
@@ -472,6 +476,7 @@ repair_timing -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -skip_pin_swap
 # and 09 with RSZ-0074 (a stored global route reaching 2 of 3 pins of a loader net), also with
 # the routes brought up to date first; the test control trees are built before routing.
 repair_shift_mode 0.05 0
+puts "eco: [place_sram_diodes $block] SRAM diodes after repair"
 place_and_route_changes
 global_connect
 check_register_branches [ord::get_db_block] $build_dir/register_branches.txt

@@ -40,6 +40,8 @@ foreach bterm [$block getBTerms] {
   incr diodes
 }
 puts "global_route: $diodes port diodes"
+source flow/diodes.tcl
+puts "global_route: [place_sram_diodes $block] SRAM diodes"
 detailed_placement
 global_connect
 
@@ -76,6 +78,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 repair_shift_mode 0.05
+puts "global_route: [place_sram_diodes $block] SRAM diodes after repair"
 detailed_placement
 global_route -end_incremental
 
