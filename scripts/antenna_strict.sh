@@ -6,9 +6,10 @@
 # it, as the technology LEF's cumulative rule does, and sees the metal and gates inside the SRAMs.
 set -euo pipefail
 
-gds=$1
+# KLayout takes a relative report path from the layout's folder.
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
 threads=${THREADS:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
