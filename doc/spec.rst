@@ -651,14 +651,19 @@ on TopMetal2 takes the rest.
 Antenna diodes
 ~~~~~~~~~~~~~~
 
-Before global routing, an ``sg13g2_antennanp`` diode is placed beside every input port, every
-SRAM input and every gate that an SRAM output drives, whatever the route will be. The SRAM
-abstracts carry the pins' gate areas but not the macros' own wire, which counts against the gate
-once the GDS is read with the macro inside, so the router's antenna check sees only part of each
-such net. An SRAM input's diode stands just outside the 10 um halo, across the macro edge that
-holds the pin, and pins of one net within 20 um of each other share a diode. The router's antenna repair adds diodes where a net still
-breaks the rule, and the ECO gives a diode to every SRAM input or SRAM-driven gate that its
-buffers leave without one within 20 um.
+Before global routing, diffusion is placed beside every input port, every SRAM input and every
+gate that an SRAM output drives, whatever the route will be. The SRAM abstracts carry the pins'
+gate areas but not the macros' own wire, which counts against the gate once the GDS is read with
+the macro inside, so the router's antenna check sees only part of such a net. An input port, a
+driven SRAM input and a gate behind an SRAM output get an ``sg13g2_antennanp`` diode. A constant
+SRAM input gets a tie cell of its own instead, since its tie's diffusion serves as the diode and a
+diode beside each pin of a shared tie would put up to 16 pins on the tie's net. Pins of one net
+within 10 um of each other share the new tie.
+
+The diode or tie of an SRAM input stands just outside the 10 um halo, across the macro edge that
+holds the pin. A pin with a diode or tie of its net within 20 um counts as covered, so the ECO
+gives a diode only to an SRAM input or SRAM-driven gate that its buffers leave without one. The
+router's antenna repair adds diodes where a net still breaks the rule.
 
 The GDS is also read with a stricter copy of the kit's antenna deck (``make
 check-antenna-strict``), which counts a driver or diode only from the metal that joins it. The
@@ -676,7 +681,8 @@ and a constant data bit each need a tie. Synthesis shares them: after ``hilomap`
 constant pin its own tie, ``flow/share_ties.py`` groups the pins of one register bus, or of one
 SRAM port bus, in bit order onto one tie cell each, at most 8 pins to a tie. The reset
 synchronizers' data pins, the scan outputs and pins that belong to no bus keep their own ties.
-The floorplan's rule therefore counts the shared ties. Detailed placement moves each tie to the
+Before global routing, most constant SRAM pins move to ties of their own beside them (see
+`Antenna diodes`_). The floorplan's rule therefore counts the shared ties. Detailed placement moves each tie to the
 centre of its load pins before legalizing, and ``scripts/check_ties.tcl`` counts pins per tie, the
 tie net's length and the tie's distance from its pins' centre on the placed and routed block, and
 fails above 8 pins.

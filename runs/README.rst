@@ -362,3 +362,12 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna; DRC with the extra rules and LVS clean
      - 1.12 (sign-off's cell area)
      - ``38_slow_edge_eco_1_5.rst``
+   * - 39
+     - Diodes beside every SRAM input and SRAM-driven gate (45bb2b6), from an empty build folder, with ``--record``: SIGNOFF PASS for both configurations; ``check-routed-ties`` (15 pins on a tie), ``check-clocks`` (mean 2.231 ns) and ``check-antenna-strict`` (no report written) failed; the stricter antenna reading, run again by hand, found no marker
+     - +0.108 (``rse_140``), +1.298 (``rse``), sign-off
+     - 0.00
+     - +0.038 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna; DRC with the extra rules and LVS clean
+     - 1.13 (sign-off's cell area)
+     - ``39_sram_diodes.rst``
