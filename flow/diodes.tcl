@@ -98,15 +98,17 @@ proc place_sram_diodes {block} {
         if {[$iterm getIoType] eq "INPUT" && $driver ne "NULL" && [is_tie [$driver getInst]]} {
           set old_tie [$driver getInst]
           set tie_master [$old_tie getMaster]
+          # The net takes a name of its own: a SPEF reader takes a node of a net that is named like
+          # an instance for a pin of that instance
           set name sram_tie_[incr ::sram_tie_count]
-          while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+          while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
             set name sram_tie_[incr ::sram_tie_count]
           }
           set tie [odb::dbInst_create $block $tie_master $name]
           lassign [beside_sram_pin $inst $iterm $tie_master] tie_x tie_y
           $tie setLocation [expr {int($tie_x)}] [expr {int($tie_y)}]
           $tie setPlacementStatus PLACED
-          set tie_net [odb::dbNet_create $block $name]
+          set tie_net [odb::dbNet_create $block ${name}_net]
           foreach output [$tie getITerms] {
             if {[$output isOutputSignal]} {
               $output connect $tie_net
