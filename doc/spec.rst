@@ -587,9 +587,13 @@ came early (run 35). From release 1.3 the ECO stage reads the routed
 block's extraction, and each branch whose earliest register arrives more than 0.36 ns before the
 latest register gets a ``sg13g2_buf_2`` ahead of its clock gate or stand-in, one stage more than
 the rest, which holds the register skew within the 0.4 ns of the clock tree check (run 24 read
-0.401 ns without it). Before that step, a clock gate whose clock pin slews more than 0.16 ns at
-slow gets a ``sg13g2_buf_4`` beside it, since a tap's wire that runs round a bank to a gate in the
-channel gave that pin 168.8 ps at typical against the check's 130 ps (run 36).
+0.401 ns without it). Before that step, a clock gate whose clock pin slews more than 124 ps at
+typical, the corner at which the clock tree check reads it, gets a ``sg13g2_buf_4`` beside it,
+since a tap's wire that runs round a bank to a gate in the channel gave that pin 168.8 ps at
+typical against the check's 130 ps (run 36). The ECO's own sessions load the slow and fast
+corners only, so ``flow/gate_slews.tcl`` reads each round's start at typical first. The ratio of
+slow to typical slew differs from gate to gate (1.29 and 1.43 on two gates of runs 36 and 39), so
+no aim at slow stands for the check.
 
 ``cfg_clk`` has its own tree from the same builder, with its root near the port in the
 south-west. Clock gates are cloned and moved only within their own branch, and the tree stage and

@@ -20,7 +20,7 @@ detail_route: global_route
 route: detail_route
 
 eco: detail_route
-	@$(call run_stage,eco,$(call stage_inputs,eco,flow/reports.tcl flow/extract.tcl flow/diodes.tcl $(BUILD)/detail_route.odb),$(BUILD)/eco.odb,for round in 1 2 3; do ECO_ROUND=$$round $(BACKEND_OPENROAD) flow/eco.tcl || exit 1; done)
+	@$(call run_stage,eco,$(call stage_inputs,eco,flow/reports.tcl flow/extract.tcl flow/diodes.tcl flow/gate_slews.tcl $(BUILD)/detail_route.odb),$(BUILD)/eco.odb,for round in 1 2 3; do ECO_ROUND=$$round $(BACKEND_OPENROAD) flow/gate_slews.tcl && ECO_ROUND=$$round $(BACKEND_OPENROAD) flow/eco.tcl || exit 1; done)
 
 fill: eco
 	@$(call run_stage,fill,$(call stage_inputs,fill,$(BUILD)/eco.odb),$(BUILD)/fill.odb,$(BACKEND_OPENROAD) flow/fill.tcl)

@@ -226,35 +226,45 @@ proc place_and_route_changes {} {
 # A tap's edge can run round a bank to a gate in the channel, and the long wire slows the edge at
 # that gate: run 36 read 218 ps at slow (168.8 ps at typical) at u_loader.u_origin_gate's clock
 # pin, against the 130 ps at typical of make check-clocks. Every clock gate whose clock pin slews
-# more than 0.16 ns at slow, about 124 ps at typical, gets a sg13g2_buf_4 beside it, which takes
-# the long wire on its own input. The buffer adds a stage to that branch, so stand-ins, whose input
-# the check does not read, are left alone: in run 37 two of them became the latest branches.
-set clock_slew_aim 0.16
-set slew_scene [sta::find_scene slow]
+# more than 124 ps at typical gets a sg13g2_buf_4 beside it, which takes the long wire on its own
+# input. The slews come from flow/gate_slews.tcl, which reads the round's start at the typical
+# corner. No aim at slow stands for the check: u_loader.u_origin_gate read 1.29 times its typical
+# slew at slow in run 36, u_solve.u_datapath_gate.u_cell_clone_4 1.43 times (161.7 against
+# 113.3 ps) in run 39. The buffer adds a stage to that branch, so stand-ins, whose
+# input the check does not read, are left alone: in run 37 two of them became the latest branches.
+set clock_slew_aim 0.124
+set slews_file $build_dir/eco_gate_slews_$round.txt
+if {![file exists $slews_file]} {
+  error "eco: $slews_file does not exist"
+}
+set gate_slews [dict create]
+set file [open $slews_file]
+while {[gets $file line] >= 0} {
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+    close $file
+    error "eco: unparsed line in $slews_file: $line"
+  }
+  dict set gate_slews $name $slew
+}
+close $file
 set slew_pins {}
+set gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_slgcp_* $master]} {
     continue
   }
-  set pin_name CLK
-  set object [get_pins -quiet "[$inst getName]/$pin_name"]
-  if {$object eq ""} {
-    error "eco: no timing pin [$inst getName]/$pin_name"
+  incr gates
+  if {![dict exists $gate_slews [$inst getName]]} {
+    error "eco: $slews_file has no slew for [$inst getName]"
   }
-  set slew 0.0
-  foreach vertex [$object vertices] {
-    foreach edge {rise fall} {
-      set text [$vertex slew_scenes_string $edge [list $slew_scene] max false 6]
-      if {![string is double -strict $text] || !($text < 1e30)} {
-        error "eco: slew at [$inst getName]/$pin_name reads $text"
-      }
-      set slew [expr {max($slew, $text)}]
-    }
-  }
+  set slew [dict get $gate_slews [$inst getName]]
   if {$slew > $clock_slew_aim} {
-    lappend slew_pins [list $inst $pin_name $slew]
+    lappend slew_pins [list $inst CLK $slew]
   }
+}
+if {$gates != [dict size $gate_slews]} {
+  error "eco: $slews_file holds [dict size $gate_slews] gates, the database $gates"
 }
 set slew_buffers 0
 foreach entry $slew_pins {
@@ -264,7 +274,7 @@ foreach entry $slew_pins {
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "[$inst getName]/$pin_name"] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_slew_${round}_$slew_buffers -net_name eco_slew_${round}_$slew_buffers
-  puts [format "eco: %s/%s slews %.0f ps at slow, buffered" [$inst getName] $pin_name [expr {$slew * 1e3}]]
+  puts [format "eco: %s/%s slews %.0f ps at typical, buffered" [$inst getName] $pin_name [expr {$slew * 1e3}]]
   incr slew_buffers
 }
 
