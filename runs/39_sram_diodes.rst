@@ -62,5 +62,5 @@ The script itself was first run on the one-gate case of ``tests/cases/antenna/lo
 where it failed with a cumulative ratio of 309.0 on Metal2 to TopMetal2 and passed the same case
 with a diode of 1 um2 on Metal1.
 
-The tie count is mended in run 40 by a tie of its own beside each constant SRAM input, which is
-the diffusion that the rule needs, in place of a diode on the shared tie's net.
+Commit 9f3566f mends the tie count with a tie of its own beside each constant SRAM input, which is
+the diffusion that the rule needs, in place of a diode on the shared tie's net (runs 40 and 42).

@@ -371,3 +371,30 @@ area without fill, in mm2. Each run's record gives the commit it was built from.
      - 0 router violations, 0 antenna; DRC with the extra rules and LVS clean
      - 1.13 (sign-off's cell area)
      - ``39_sram_diodes.rst``
+   * - 40
+     - Ties of their own at the constant SRAM inputs (9f3566f): stopped by a machine shutdown in the ECO's third round, outputs lost; second round -0.237 at 140 MHz
+     - -0.455 detailed route, -0.237 after the ECO's second round (140 MHz, flow's extraction)
+     - not read
+     - +0.044 fast detailed route, +0.020 fast after the second round
+     - 0
+     - 0 router violations
+     - not read
+     - ``40_sram_ties.rst``
+   * - 41
+     - The ECO's gate slews read at typical (cd0617c) on 9f3566f's routed block, at 4 threads, to views: ``check-clocks`` passed with a mean of 2.192 ns; no sign-off
+     - +0.159 after the ECO (140 MHz, flow's extraction)
+     - 0.00
+     - +0.056 fast after the ECO
+     - 0
+     - 0 router violations
+     - not read
+     - ``41_gate_slews_typical.rst``
+   * - 42
+     - Release 1.6 (cd0617c): diodes and ties of their own at the SRAM pins, the ECO's gate slews at typical; ``make signoff --record``: SIGNOFF PASS for ``rse`` and ``rse_140``, every project script passed, no marker under the stricter antenna reading
+     - +0.193 (``rse_140``), +1.383 (``rse``), sign-off
+     - 0.00
+     - +0.071 fast, sign-off
+     - 0
+     - 0 router violations, 0 antenna; DRC with the extra rules and LVS clean
+     - 1.13 (sign-off's cell area)
+     - ``42_release_1_6.rst``
