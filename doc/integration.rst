@@ -9,11 +9,13 @@ come from the frame-store memory controller, which sits in the notch of the L an
 on the notch's two inner edges. The function behind the ports is given in the Naktong-RSE
 specification, and what is seen at the ports and registers in the Naktong-RSE interface.
 
-Figures in these notes name the run they come from. The current release is 1.5 (commit 79b521e,
-record run 38, on run 36's build up to detailed routing). It mends five faults of release 1.4's RTL at the register port, the star table's
+Figures in these notes name the run they come from. The current release is 1.6 (commit cd0617c,
+record run 42). It is release 1.5's RTL, ports, outline and pins, laid out again with an antenna
+diode beside each SRAM input and each gate that an SRAM output drives, and a tie of its own beside
+each constant SRAM input (see `Release 1.6`_). The port timing below is that of 1.6's views (run
+42). Release 1.5 (commit 79b521e, record run 38, on run 36's build up to detailed routing) mends five faults of release 1.4's RTL at the register port, the star table's
 port, the solve's write-back and the allocator, and is laid out again on an outline two rows taller
-than 1.4's, so the pins and straps move (see `Release 1.5`_). The port timing below is that of 1.5's
-views (run 38). Release 1.4 (commit da1fc21, release run 32, record run 31) added a 140 MHz speed
+than 1.4's, so the pins and straps move (see `Release 1.5`_). Release 1.4 (commit da1fc21, release run 32, record run 31) added a 140 MHz speed
 grade on one layout with release 1.3's RTL, outline and pins (see `Release 1.4`_), and 1.5 keeps
 the grade. Release 1.3
 (run 27, commit 4e72ec5) was a new layout of release 1.2's function with less area and power (see
@@ -421,7 +423,7 @@ compared with 1.4's under `Release 1.5`_. Release 1.3's (run 25) are compared wi
 
 .. port-timing: begin
 
-The figures below are read from the Liberty models of run 38, commit 79b521e, at the corners slow
+The figures below are read from the Liberty models of run 42 (commit cd0617c), at the corners slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each cell gives the slow / typical
 / fast figures in ns. Setup and hold are the worst pin of the row, and clock to output is read at
 the load that the block's constraints put on the pin (10 fF). The budgets are the maximum port
@@ -440,37 +442,37 @@ ns. A figure that the model does not give is marked --.
    * - ``pix_eof``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pix_data[15:0]``
      - ``clk``
      - 4.2
-     - -1.067 / -0.719 / -0.516
-     - 1.344 / 0.869 / 0.607
+     - -1.086 / -0.733 / -0.531
+     - 1.348 / 0.878 / 0.617
    * - ``tile_valid``, ``tile_data[63:0]``
      - ``clk``
      - 2.9
-     - -0.339 / -0.314 / -0.283
-     - 1.346 / 0.889 / 0.632
+     - -0.307 / -0.296 / -0.276
+     - 1.315 / 0.865 / 0.614
    * - ``rec_in_valid``, ``rec_in_data[79:0]``
      - ``clk``
      - 2.9
-     - -1.034 / -0.685 / -0.497
-     - 1.358 / 0.879 / 0.615
+     - -1.048 / -0.692 / -0.501
+     - 1.341 / 0.872 / 0.611
    * - ``rec_out_ready``
      - ``clk``
      - 2.9
-     - 0.918 / 0.496 / 0.260
-     - 1.264 / 0.835 / 0.608
+     - 1.074 / 0.608 / 0.321
+     - 1.272 / 0.842 / 0.610
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 0.316 / 0.197 / 0.122
-     - -0.110 / -0.065 / -0.045
+     - 0.320 / 0.199 / 0.124
+     - -0.105 / -0.062 / -0.043
    * - ``rst_n``
      - ``clk``
      - none, asynchronous
-     - -1.775 / -1.138 / -0.781
+     - -1.781 / -1.148 / -0.794
      - -- / -- / --
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - none, asynchronous
-     - -0.301 / -0.192 / -0.129
+     - -0.297 / -0.189 / -0.128
      - -- / -- / --
    * - ``scan_en``, ``test_mode``
      -
@@ -480,13 +482,13 @@ ns. A figure that the model does not give is marked --.
    * - ``scan_in[7:0]``
      - ``clk``
      - 3.5715
-     - -0.796 / -0.542 / -0.392
-     - 1.354 / 0.949 / 0.706
+     - -0.556 / -0.445 / -0.365
+     - 1.264 / 0.902 / 0.679
    * - ``scan_in[8]``
      - ``cfg_clk``
      - 16.6665
-     - -0.147 / -0.106 / -0.084
-     - 0.278 / 0.183 / 0.137
+     - -0.088 / -0.080 / -0.067
+     - 0.227 / 0.157 / 0.121
 
 .. list-table::
    :header-rows: 1
@@ -500,33 +502,33 @@ ns. A figure that the model does not give is marked --.
    * - ``tile_ready``
      - ``clk``
      - 3.3
-     - 4.349 / 2.674 / 1.781
-     - 4.635 / 2.875 / 1.883
+     - 4.058 / 2.516 / 1.684
+     - 4.347 / 2.724 / 1.795
    * - ``rec_in_ready``
      - ``clk``
      - 3.3
-     - 2.694 / 1.712 / 1.174
-     - 2.742 / 1.742 / 1.193
+     - 2.689 / 1.711 / 1.171
+     - 2.736 / 1.741 / 1.191
    * - ``rec_out_valid``, ``rec_out_data[79:0]``
      - ``clk``
      - 3.3
-     - 2.578 / 1.649 / 1.138
-     - 3.123 / 1.965 / 1.326
+     - 2.580 / 1.652 / 1.138
+     - 3.128 / 1.969 / 1.326
    * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata[31:0]``
      - ``cfg_clk``
      - 16.6665
-     - 1.164 / 0.724 / 0.480
-     - 1.399 / 0.866 / 0.571
+     - 1.168 / 0.726 / 0.482
+     - 1.394 / 0.863 / 0.569
    * - ``scan_out[7:0]``
      - ``clk``
      - 3.5715
-     - 2.798 / 1.763 / 1.186
-     - 3.634 / 2.275 / 1.506
+     - 2.821 / 1.776 / 1.202
+     - 3.766 / 2.350 / 1.549
    * - ``scan_out[8]``
      - ``cfg_clk``
      - 16.6665
-     - 1.500 / 0.916 / 0.600
-     - 1.550 / 0.951 / 0.618
+     - 1.495 / 0.914 / 0.599
+     - 1.544 / 0.948 / 0.616
 
 .. list-table::
    :header-rows: 1
@@ -537,13 +539,13 @@ ns. A figure that the model does not give is marked --.
      - Insertion delay, earliest sink (slow / typical / fast)
      - Insertion delay, latest sink (slow / typical / fast)
    * - ``clk``
-     - 23.4 / 24.0 / 25.1
-     - 0.915 / 0.597 / 0.422
-     - 2.413 / 1.573 / 1.101
+     - 23.4 / 24.1 / 25.1
+     - 0.957 / 0.624 / 0.439
+     - 2.420 / 1.585 / 1.115
    * - ``cfg_clk``
-     - 47.6 / 45.7 / 44.1
-     - 0.594 / 0.374 / 0.249
-     - 0.695 / 0.438 / 0.297
+     - 47.1 / 45.3 / 43.7
+     - 0.591 / 0.372 / 0.248
+     - 0.688 / 0.434 / 0.295
 
 .. port-timing: end
 
@@ -1296,16 +1298,46 @@ of 80 pixels at the minimum line period, 2,100 cycles apart, with 64 ``VALID`` e
 120 MHz and 1,251 at 140 MHz, within the specification's 2,000 cycles. The figure is measured on
 those frames only and is not a bound for other frames.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, ports, budgets, register map, grades, outline, pins, straps
+and IR feed points, and the views keep their names. What a chip top sees change:
+
+- The SRAM abstracts give each pin's gate area but not the macro's own wire up to that gate, so
+  the router's antenna check passed a bank address net that the kit's antenna deck, read on the
+  GDS with the macros' metal and gates and a diode or driver counted only from the metal that
+  joins it, marks at 220 on Metal2 against 200. Release 1.6 places an ``sg13g2_antennanp``
+  beside each SRAM input and each gate that an SRAM output drives (575 in run 42), and a tie of
+  its own beside each constant SRAM input (738). Under that reading run 42's GDS has no marker.
+  The block's own pins keep the antenna figures of `Hand-off views`_.
+- The cell area grows from 1,122,130 to 1,130,190 um2 (run 38 to run 42). The workload power is
+  35.22 mW at 120 MHz and 40.36 mW at 140 MHz, 8.42 and 9.76 mW of it in the clock network, and
+  the worse rail drops 0.103% and 0.120% at the committed feed points.
+- The port timing above is run 42's. Against run 38's, at slow: ``tile_ready``'s clock to output
+  comes 0.29 ns sooner (4.347 against 4.635 ns at its slowest pin), ``scan_out[7:0]``'s 0.13 ns
+  later (3.766 ns), ``scan_in[7:0]``'s setup and hold fall from -0.796 to -0.556 ns and from
+  1.354 to 1.264 ns, and ``rec_out_ready``'s setup grows from 0.918 to 1.074 ns. Every other time
+  in the tables moves by at most 0.06 ns, and ``cfg_clk``'s pin capacitance falls from 47.6 to
+  47.1 fF at slow. Sign-off timed every port against the constraints' budgets at both grades and
+  passed (run 42).
+- ``clk``'s mean register insertion delay is 2.192 ns at slow (run 38: 2.189 ns), 0.975 ns at
+  fast, and its port registers lie within 0.169 ns of that mean at slow. The SRAM clock pins lead
+  the registers' mean by 1.110 to 1.164 ns (banks) and 1.069 ns (star table) at slow.
+
 State of closure
 ----------------
 
-The budgets and limits in these notes are what the block is closed to. Run 36 built release 1.5
+The budgets and limits in these notes are what the block is closed to. Run 42 built release 1.6
+at commit cd0617c and ran both sign-off configurations with the record bars, at 120 MHz against
+the specification and at 140 MHz as the grade: both gave SIGNOFF PASS, with DRC (the kit's deck
+with its extra rules) and LVS clean, every project script passed, and the stricter antenna reading
+of its GDS found no marker. Run 36 built release 1.5
 from a clean checkout and an empty build folder, and run 38 ran the ECO again on its routed
 database at commit 79b521e, with a buffer beside each clock gate whose clock pin slewed too slowly,
-and built release 1.5's views. Run 38 ran both sign-off configurations with the record bars, at
-120 MHz against the specification and at 140 MHz as the grade: both gave SIGNOFF PASS, with DRC
-(the kit's deck with its extra rules) and LVS clean, and every project script passed. The README
-gives which targets are met and what is open. Release 1.4's views build
+and built release 1.5's views, which build from commit 79b521e; run 38 gave SIGNOFF PASS in both
+configurations with every script passing. The README gives which targets are met and what is open.
+Release 1.4's views build
 from commit da1fc21, whose release run (run 32) gave SIGNOFF PASS in both configurations with every
 script passing. Release 1.3's views build from commit 4e72ec5 and release 1.2's from commit
 8f6adf6.

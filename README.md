@@ -9,7 +9,65 @@ sigma-clipped running record. It holds about 61,000 cells at synthesis, five SRA
 star table and four 512x32 window banks) and an L-shaped outline whose north-east quarter is left to
 the frame-store memory controller.
 
-![Routed block of release 1.5 (run 38)](runs/img/run38_final.png)
+![Routed block of release 1.6 (run 42)](runs/img/run42_final.png)
+
+## Release 1.6
+
+Release 1.6 is release 1.5's RTL, ports, outline, pins and grades, laid out again with an antenna
+diode beside every SRAM input and every gate that an SRAM output drives, and a tie cell of its own
+beside every constant SRAM input. The SRAM abstracts carry each pin's gate area but not the
+macro's own wire up to that gate, so the router's antenna check and sign-off's, which read the
+same abstracts, passed a net of release 1.5's GDS that the kit's antenna deck, read with the
+macros' metal and gates and with a diode or driver counted only from the metal that joins it,
+marks at 220 on Metal2 against 200 (`u_warp_stack.bank_write_address[4]` at the bank
+`g_row[1].g_column[0]`'s `A_ADDR[4]`). `make check-antenna-strict` now runs that reading on the
+GDS as part of `make signoff`.
+
+Release 1.6 is **signed off** at both clocks. Run 42 ran `make signoff THREADS=8
+SIGNOFF_ARGS=--record` at commit cd0617c (`runs/42_release_1_6.rst`): both configurations gave
+**SIGNOFF PASS** (29 checks passed each; frozen, rebuilt, levels, faults and record not applicable
+in a recording run), with an empty `signoff/pending`, and every project script passed (`signoff:
+the configuration and every script passed`). The stricter antenna reading found no marker on run
+42's GDS (`antenna_strict: 31 rules read, 0 markers over the limit, 0 at most 220`). The DRC ran
+the kit's deck with its extra rules.
+
+What changed:
+
+- `flow/diodes.tcl` places an `sg13g2_antennanp` just outside the SRAM's halo across each input
+  pin's edge, and beside each gate that an SRAM output drives, before global routing and after
+  each repair that buffers those nets; a diode or tie within 20 um counts as covering a pin. In run
+  42: 575 SRAM diodes, 1,023 antenna cells in all.
+- 1,164 of the 1,526 SRAM inputs are constant. Each gets a tie cell of its own beside the pin,
+  shared with pins of its net within 10 um (738 such ties in run 42), since a diode on a tie net
+  shared by up to 8 registers would break the tie limit of 8 pins (run 39: up to 15).
+- The ECO judges a clock gate's clock pin slew at typical, where `make check-clocks` reads it,
+  against 124 ps (`flow/gate_slews.tcl`). With the slow-corner aim of 1.5 the diodes' placement
+  gave one more gate a buffer, whose branch then set the latest arrival, and the mean insertion
+  delay rose to 2.231 ns (run 39).
+- `tests/cases/antenna/long_metal2.py` writes a one-gate layout that the stricter reading fails
+  (309.0 on Metal2) and passes with a diode.
+
+| Figure | 1.5 (run 38) | 1.6 target (every 1.5 figure kept) | 1.6 at 120 MHz (`rse`, run 42) | 1.6 at 140 MHz (`rse_140`, run 42) |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS at both, every script passing | the same, and no marker under the stricter antenna reading | SIGNOFF PASS | SIGNOFF PASS; every script passing |
+| Stricter antenna reading of the GDS | one net at 220 against 200 | no marker over 200 (up to 220 may stand) | 0 markers | same GDS |
+| Setup func, slow / typical / fast | +1.363 / +2.926 / +3.253 ns (120); +0.173 / +1.886 / +2.159 ns (140) | met at every corner | +1.383 / +2.817 / +3.218 ns | +0.193 / +1.864 / +2.169 ns |
+| Hold, every corner, both modes | +0.072 ns fast | met | +0.071 ns fast | +0.071 ns fast |
+| Workload power `power_mw` | 35.25 / 40.40 mW | 36.7 mW at 120 MHz, 42.5 mW at 140 MHz | 35.22 mW | 40.36 mW |
+| Clock network power | 8.44 / 9.78 mW | 10.2 mW at 140 MHz | 8.42 mW | 9.76 mW |
+| Cell area `cell_area_um2` | 1,122,130 um2 | 1,150,000 um2 | 1,130,190 um2 | same build |
+| Die, 2:1 with the notch | 4,040,074 um2 | within 4,214,000 um2 | 4,040,074 um2 (2,842.56 x 1,421.28 um) | same |
+| Clock tree at slow (`make check-clocks`) | mean 2.189, skew 0.364, below split 1.661 ns, slew 102.9 ps | 2.2, 0.40, 1.8 ns, 130 ps | mean 2.192, skew 0.365, below split 1.657 ns, slew 118.5 ps | same |
+| SRAM lead at slow | banks 1.143 to 1.207 ns, star table 1.096 ns | banks 1.0 to 1.3 ns, star table 0.8 to 1.3 ns | banks 1.110 to 1.164 ns, star table 1.069 ns | same |
+| Stage balance, synthesis / placement / routed | 0.414 / 0.376 / 0.288 ns | 1.0 / 1.0 / 1.2 ns | 0.414 / 0.376 / 0.533 ns at 7.143 ns | same |
+| Ties | at most 8 pins | at most 8 pins | 2,023 ties, at most 8 pins; 947 with one pin | same |
+| IR drop, worse rail | 0.108% / 0.126% | 3% | 0.103% (1.23 mV) | 0.120% (1.44 mV) |
+| Latencies, solve, mutants, coverage, fanout, scan flush, four-state run, floorplan, equivalence | as in the 1.5 table below | kept | unchanged: 11 cycles; 1,250 cycles; 30 of 30, 19 of 20; 100% / 100%; 23 loads; pass | 1,251 cycles; pass |
+
+The way there is in runs 39 to 42 (`runs/README.rst`): run 39 put diodes on every SRAM pin, which
+joined shared tie nets up to 15 pins and, through the ECO's slow-corner slew aim, moved the mean
+insertion delay to 2.231 ns; run 40 built ties of their own and was lost to a machine shutdown in
+the ECO; run 41 tried the gate slews at typical; run 42 is the record.
 
 ## Release 1.5
 
@@ -89,14 +147,14 @@ on gates and stand-ins, and run 38, on gates only, is the record.
 
 Releases: 1.0 is commit ddc16e9 (signed off on run 12), 1.1 is commit 9147ab6 with its records up
 to 0d762cb (run 16), 1.2 is commit 8f6adf6 (run 20), 1.3 is commit 4e72ec5 (run 27; its layout was
-first released at 9a5f744, run 26), 1.4 is commit da1fc21 (run 32), and 1.5 is built from commit 79b521e (run 38), with run 38's
-record in `runs/signoff.csv` and its documents in the commits after it. Each builds from its own commit; 1.2's checkout builds 1.1's database and applies its ECO
+first released at 9a5f744, run 26), 1.4 is commit da1fc21 (run 32), 1.5 is built from commit 79b521e (run 38), and 1.6 is built from commit cd0617c (run 42), with run
+42's record in `runs/signoff.csv` and its documents in the commits after it. Each builds from its own commit; 1.2's checkout builds 1.1's database and applies its ECO
 to it, and the scripts in `eco/` are that ECO's comparisons, which run at commit 8f6adf6 and are
 not part of this layout's build or of CI.
 
 ## Targets and results
 
-| Target (requirements) | Measured (release 1.5, run 38; at 120 MHz unless marked) | Check |
+| Target (requirements) | Measured (release 1.6, run 42; at 120 MHz unless marked) | Check |
 |---|---|---|
 | Bit-exact against the reference model | every record, register and star entry of the bench runs, on the RTL and on the final netlist | `bench`, `gatesim` |
 | Frame throughput at least 0.92 pixel per cycle | 0.9707 | `goals` |
@@ -105,16 +163,16 @@ not part of this layout's build or of CI.
 | Solve within 2,000 cycles of the last pixel | 1,250 (1,251 at 140 MHz) in the longer of the two solve-time frames of `writeback_coef`: 32 lines of 80 pixels at the minimum line period, 64 `VALID` entries, 12 of them `ACTIVE`; measured on those frames only. 784 in the workload (789 at 140 MHz) | `goals` |
 | Mutants caught (85% of 30, 70% of 20) | 30 of 30, 19 of 20 | `mutants` |
 | Coverage 90% of lines and branches | 100% and 100% | `coverage`, also in CI |
-| Core clock 120 MHz and 25 MHz scan shift, setup | func +1.363 ns (slow), +2.926 ns (typical), +3.253 ns (fast); at 140 MHz +0.173, +1.886 and +2.159 ns; shift +2.216 ns (slow) | `slack` |
-| Hold at every corner | func +0.262 ns (slow), +0.148 ns (typical), +0.072 ns (fast); shift +0.072 ns (fast); the same at 140 MHz | `slack` |
+| Core clock 120 MHz and 25 MHz scan shift, setup | func +1.383 ns (slow), +2.817 ns (typical), +3.218 ns (fast); at 140 MHz +0.193, +1.864 and +2.169 ns; shift +2.710 ns (slow) | `slack` |
+| Hold at every corner | func +0.295 ns (slow), +0.163 ns (typical), +0.071 ns (fast); shift +0.071 ns (fast); the same at 140 MHz | `slack` |
 | Slew, capacitance and fanout; a buffer at each port | pass at every corner in both modes | `electrical` |
-| Port registers within 0.5 ns of the mean clock arrival; clock-pin slew 150 ps at typical | port-register skew 0.164 ns; clock-pin slew 60.6 ps at most at the registers | `clocks` |
-| Clock skew and insertion delay | clk at slow: mean 2.189 ns, skew 0.364 ns; at fast: mean 0.970 ns; clock power 8.44 of 35.25 mW (9.78 of 40.40 mW at 140 MHz); clock pin slew 102.9 ps at typical, gates included | `clocks`, `power`, `make check-clocks` |
-| SRAM clocks ahead of the registers (banks 1.0 to 1.3 ns, star table 0.8 to 1.3 ns at slow) | banks 1.143 to 1.207 ns and star table 1.096 ns at slow; 0.497 to 0.520 ns at fast | `make check-clocks` |
-| Detailed route without violations | 0 router violations and 0 antenna violations | `routing`, `antenna` |
+| Port registers within 0.5 ns of the mean clock arrival; clock-pin slew 150 ps at typical | port-register skew 0.169 ns; clock-pin slew 60.9 ps at most at the registers | `clocks` |
+| Clock skew and insertion delay | clk at slow: mean 2.192 ns, skew 0.365 ns; at fast: mean 0.975 ns; clock power 8.42 of 35.22 mW (9.76 of 40.36 mW at 140 MHz); clock pin slew 118.5 ps at typical, gates included | `clocks`, `power`, `make check-clocks` |
+| SRAM clocks ahead of the registers (banks 1.0 to 1.3 ns, star table 0.8 to 1.3 ns at slow) | banks 1.110 to 1.164 ns and star table 1.069 ns at slow; 0.494 to 0.507 ns at fast | `make check-clocks` |
+| Detailed route without violations | 0 router violations and 0 antenna violations; under the stricter antenna reading of the GDS (macros' metal and gates, a diode or driver counted from the metal that joins it), 0 markers | `routing`, `antenna`, `make check-antenna-strict` |
 | DRC (kit's KLayout deck, no waiver) and LVS | DRC: no marker with the kit's KLayout deck, 862 rules with its extra rules (density not checked). LVS: clean, SRAMs as black boxes | `drc`, `lvs` |
-| Static IR drop 3% per rail | 0.108% (1.29 mV) on the worse rail at 35.25 mW, 0.126% (1.51 mV) at 40.40 mW and 140 MHz, fed at 220 points on `VDD` and 228 on `VSS` | `ir` |
-| Stage balance within 1.2 ns after routing | 0.288 ns, extracted, slow, at 7.143 ns (0.414 ns at synthesis, 0.376 ns at placement, each within 1.0 ns) | `make check-balance`, `check-placed-balance`, `check-routed-balance` |
+| Static IR drop 3% per rail | 0.103% (1.23 mV) on the worse rail at 35.22 mW, 0.120% (1.44 mV) at 40.36 mW and 140 MHz, fed at 220 points on `VDD` and 228 on `VSS` | `ir` |
+| Stage balance within 1.2 ns after routing | 0.533 ns, extracted, slow, at 7.143 ns (0.414 ns at synthesis, 0.376 ns at placement, each within 1.0 ns) | `make check-balance`, `check-placed-balance`, `check-routed-balance` |
 | Register fanout in the pipeline at most 24 | 23 loads at most | `make check-routed-fanout` |
 | Outline 2:1 with the north-east quarter notched, at most 4,214,000 um2 | die 2,842.56 x 1,421.28 um (4,040,074 um2, aspect 2.0), core 2,819.52 x 1,398.60 um | `goals`, `make check-routed-floorplan` |
 | Layers Metal1 to TopMetal1, nothing on TopMetal2 | held | `make check-routed-floorplan` |
@@ -122,29 +180,30 @@ not part of this layout's build or of CI.
 
 ## What is closed and what is open
 
-Closed: every target of release 1.5 above at both clocks and the requirements' targets below, the
+Closed: every target of release 1.6 and the requirements' targets above at both clocks, the
+antennas of the SRAM pins under the stricter reading of the kit's deck (run 42), release 1.5's
 five mends with their tests and findings H6 to H8, the specification (`doc/spec.rst`) and interface
 (`doc/interface.rst`) with the rules that a reader had to guess before, the design review
 (`doc/design_review.rst`, "After release 1.4"), the bit-exact model and its vectors, the
 self-checking bench with its mutants and coverage, the constraints of both modes at both grades,
-the flow from synthesis to GDS and views at 140 MHz, and the integration notes with run 38's port
-timing and clock figures. Nothing is listed in `signoff/pending`, and no target of 1.1 to 1.5 is
+the flow from synthesis to GDS and views at 140 MHz, and the integration notes with run 42's port
+timing and clock figures. Nothing is listed in `signoff/pending`, and no target of 1.1 to 1.6 is
 open.
 
 What the sign-off runs do not prove, and what was noticed and left as it is:
 
-- Setup at 140 MHz is met with +0.173 ns at slow (run 38). The worst path is the bank read into W3,
-  which depends on the SRAM clock lead (1.143 to 1.207 ns); repair cannot shorten the banks'
+- Setup at 140 MHz is met with +0.193 ns at slow (run 42). The worst path is the bank read into W3,
+  which depends on the SRAM clock lead (1.110 to 1.164 ns); repair cannot shorten the banks'
   clock-to-output, and a longer lead would cost insertion delay against the 2.2 ns target.
 - The clock tree builder matches stages, not delays, and groups its gates and taps by count. With
   release 1.5's netlist a tap north of the upper banks also drives three loads in the channel, so
   its wire runs round a bank (run 36). The tree stage's balance on placement estimates was tried
-  and taken out (runs 34 and 35), and the ECO now evens the routed tree with a buffer beside each
-  clock gate whose clock pin slews more than 0.16 ns at slow and a buffer ahead of each early
-  branch. In run 38 the buffer beside the slow gate made its branch the latest, and the
-  early-branch step then delayed 74 branches, which moved the mean insertion delay to 2.186 ns and
-  left the setup at 140 MHz to the ECO's last round. The mean insertion delay ends at 2.189 ns
-  against the 2.2 ns target.
+  and taken out (runs 34 and 35), and the ECO evens the routed tree with a buffer beside each clock
+  gate whose clock pin slews more than 124 ps at typical and a buffer ahead of each early branch.
+  In run 42 the buffer beside the slow gate made its branch the latest, and the early-branch step
+  then delayed 79 branches in the second round, which left the setup at 140 MHz to the ECO's last
+  round (-0.232 ns before it, +0.159 ns after it on the flow's extraction). The mean insertion
+  delay ends at 2.192 ns against the 2.2 ns target, 8 ps inside it.
 - Findings H6 and H7 of the design review (a test-mode reset pulse with `clk` stopped) are mended
   and covered only by reasoning and by the `resets` run with seed 2 passing; no test aims at them.
   H8 (a core reset that reaches the solve's phase before a clock edge and `write_pending` after it)
@@ -169,16 +228,23 @@ What the sign-off runs do not prove, and what was noticed and left as it is:
 - In a build with the register read's sample stage (run 30's RTL), OpenROAD stopped twice with
   signal 11 in the ECO's second round of timing repair (`UnbufferMove`). The release builds do not
   reach that move, but the ECO's `repair_timing` keeps buffer removal on.
-- A stricter reading of the kit's antenna deck, which counts a diode only on the layers already
-  joined, marked one net of release 1.3's GDS at a cumulative ratio of 201.1 against 200
-  (`runs/27_release_1_3_views.rst`). It was not run on the GDS of 1.4 or 1.5. Sign-off's antenna
-  check and the kit's own deck pass the block.
+- The stricter antenna reading (`make check-antenna-strict`) runs the kit's deck with the macros'
+  metal and gates from the SRAMs' own GDS, which the block's GDS takes in, and took 28 minutes at
+  8 threads in run 42. Its copy of
+  the deck is made by text edits that the script checks took; a later kit whose deck reads
+  differently makes the script fail, not pass. Run 42's GDS has no marker, and the one-gate case of
+  `tests/cases/antenna` fails it. The script was not run on release 1.5's GDS, so 1.5's marked net
+  (220 on Metal2) is not reproduced by it.
+- The nets that the ECO's clock buffers drive take the same name as their buffer, so the ECO's
+  second and third rounds, reading their own extraction, time those nets with part of their
+  parasitics (3,081 STA-1652 warnings in run 42's ECO log, all on such nets). Each such buffer
+  stands beside the gate it drives; `make check-clocks` read the views' SPEF without that warning.
 - The sample gate of the window loader (`u_loader.u_sample_gate`, 156 flip-flops) is open in
   almost every cycle of the workload and saves only the flip-flops' feedback gates. `k2_copy`
   (80 flip-flops) reloads in every cycle and stays ungated.
-- Shared tie nets reach 576 um (`u_solve.u_mac.result_RESET_B_tie_8`, run 36), since a register bus
-  spreads over its unit; 212 ties keep one pin (the reset synchronizers' data pins, the scan
-  outputs, inverters with a tied input and pins of no bus).
+- Shared tie nets reach 614.8 um (`u_solve.u_mac.result_RESET_B_tie_9`, run 42), since a register
+  bus spreads over its unit; 947 ties keep one pin: 738 beside constant SRAM inputs, and the reset
+  synchronizers' data pins, the scan outputs, inverters with a tied input and pins of no bus.
 - Power recovery after the tree resized about 300 cells and saved about 1,600 um2 in release 1.3;
   it was not measured again at 140 MHz.
 - No wider routing rule is applied to the tree's top edges. The scan chains hop over the bank row.
@@ -229,8 +295,11 @@ chain of the final netlist), `check-routed-floorplan` (utilization of the L, kee
 macro orientation, layers and scan flip-flops), `check-routed-balance` (the ranks, extracted,
 within 1.2 ns), `check-routed-fanout` (register fanout through buffers), `check-routed-ties` (pins
 per tie cell, at most 8, tie net length and distance from the pins' centre), `check-clocks` (mean
-insertion delay, skew, clock-pin slew at typical, delay below the first split and the SRAM lead)
-and `check-power-sources` (the committed IR feed points on the built straps). It fails if any part
+insertion delay, skew, clock-pin slew at typical, delay below the first split and the SRAM lead),
+`check-power-sources` (the committed IR feed points on the built straps) and
+`check-antenna-strict` (the kit's antenna deck on the GDS, macros included, with a diode or driver
+counted only from the metal that joins it; a ratio up to 220 against the limit of 200 is printed
+and stands, any other marker fails). It fails if any part
 fails, and ends with `signoff: the configuration and every script passed`. The same checks run on
 the netlist or a placed database as `check-fanout`, `check-ties` and `ci-floorplan`. After a
 sign-off run, `make clock-report` splits the tree's cells, wire, stage delays and power by level,
@@ -255,10 +324,10 @@ default `build/rse/pdn.odb`), and
 | `rtl/` | SystemVerilog, one module per file; top `rse` |
 | `tb/` | self-checking testbench and the star table's simulation model with its pin monitor |
 | `model/` | bit-exact reference model, vector generator, model checks |
-| `tests/cases/` | generated vectors |
+| `tests/cases/` | generated vectors, and the one-gate antenna case (`antenna/long_metal2.py`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the tie sharing of synthesis and the abstract's antenna figures |
-| `scripts/` | the project's own checks (floorplan, stage balance, fanout, tie cells, clock tree, scan shift, four-state), the clock report and picture, the area and power split, and the IR feed points and their check |
+| `scripts/` | the project's own checks (floorplan, stage balance, fanout, tie cells, clock tree, scan shift, four-state), the stricter antenna reading of the GDS, the clock report and picture, the area and power split, and the IR feed points and their check |
 | `signoff/` | the sign-off configurations (`rse.toml` at 120 MHz, `rse_140.toml` at the grade), the block file they share, the locked limits and the pending list |
 | `eco/` | release 1.2's ECO comparisons of DEF, GDS and views between two builds; they run at commit 8f6adf6 and are not part of this layout's build or of CI |
 | `tests/faults/` | the deliberate faults of the GDS comparison and of the tie check |
