@@ -50,7 +50,7 @@ What changed:
 | Figure | 1.5 (run 38) | 1.6 target (every 1.5 figure kept) | 1.6 at 120 MHz (`rse`, run 42) | 1.6 at 140 MHz (`rse_140`, run 42) |
 |---|---|---|---|---|
 | Verdict | SIGNOFF PASS at both, every script passing | the same, and no marker under the stricter antenna reading | SIGNOFF PASS | SIGNOFF PASS; every script passing |
-| Stricter antenna reading of the GDS | one net at 220 against 200 | no marker over 200 (up to 220 may stand) | 0 markers | same GDS |
+| Stricter antenna reading of the GDS | not run; one net at 220 against 200 reported on 1.5's GDS (commit 1e6db8f) | no marker over 200 (up to 220 may stand) | 0 markers | same GDS |
 | Setup func, slow / typical / fast | +1.363 / +2.926 / +3.253 ns (120); +0.173 / +1.886 / +2.159 ns (140) | met at every corner | +1.383 / +2.817 / +3.218 ns | +0.193 / +1.864 / +2.169 ns |
 | Hold, every corner, both modes | +0.072 ns fast | met | +0.071 ns fast | +0.071 ns fast |
 | Workload power `power_mw` | 35.25 / 40.40 mW | 36.7 mW at 120 MHz, 42.5 mW at 140 MHz | 35.22 mW | 40.36 mW |
