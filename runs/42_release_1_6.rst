@@ -3,8 +3,8 @@ Run 42: release 1.6, diodes and ties of their own at the SRAM pins
 
 Run 42 built commit cd0617c with ``make detail_route THREADS=8`` and then ``make signoff
 THREADS=8 SIGNOFF_ARGS=--record``, from a build folder whose stages up to the clock tree had been
-built in this session from the same inputs (synthesis to the clock tree run from an empty build
-folder at e686ed1; no input of those stages changed after it). Its flow against release 1.5's:
+built from an empty build folder at e686ed1, whose inputs to those stages are the same as
+cd0617c's. Its flow against release 1.5's:
 
 - Before global routing and after each repair that buffers an SRAM's nets, an
   ``sg13g2_antennanp`` stands beside each SRAM input and each gate that an SRAM output drives, and
